@@ -1,0 +1,104 @@
+Design review of the plan
+=========================
+
+The plan was reviewed by reading, before design work, against the requirements. A second reading of the plan added S1 to S5. Each row gives the failing case, how serious it is, what changed, and the test or run that covers it. Bench runs are the runs of ``tb/fringe_engine_tb.sv`` (``+test=NAME``), whose inputs and expected outputs come from the reference model's cases in ``tests/cases/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 32-bit step written as several packets with a plane boundary between them runs a whole plane on a mixed word, or one rotator on the new step and one on the old.
+     - serious
+     - Staging registers, an apply that copies them into a held set, a four-phase handshake into the core's pending set, and one active set loaded whole at the boundary.
+     - Bench run ``settings``: steps written byte by byte across boundaries and one apply in the boundary cycle, with both legal outcomes in the model's case.
+   * - R2
+     - A reset of one domain alone leaves the request toggle and its copy at different parities, so the core runs on defaults while the ring reads back programmed steps.
+     - serious
+     - Level handshake instead of a toggle, and releasing either reset forces one transfer of the held set.
+     - Bench run ``resets``: each reset alone in mid-traffic, with a sample and a ring packet in the first cycle after release.
+   * - R3
+     - Plane *n* is drained after plane *n* + 1 has taken new thresholds, so it is judged and reported with the wrong set.
+     - serious
+     - The thresholds and settings count of a plane travel with it into the drain, and each report carries the count and the thresholds used.
+     - Bench run ``settings``: thresholds changed at every plane, report fields compared with the model.
+   * - R4
+     - ``result_ready`` low for more than a plane either stalls the drain, so the lanes overwrite its macros, or lets the next report overwrite the one being sent.
+     - serious
+     - The drain never waits. A sending and a pending report register, a started report always completes, and a newer report replaces an unsent pending one with the drop counted.
+     - Bench run ``backpressure``: ready low for two planes, ready toggling every cycle, ready low on the last beat.
+   * - R5
+     - After one engine's ring reset a data byte is taken as a header, and an asynchronous clear of ``ring_out`` glitches into the next engine.
+     - serious
+     - Only headers have bit 7 set, fixed-length packets with a check byte, decoding restarts at the next header, and ``ring_out`` goes idle on a clock edge.
+     - Bench run ``ring_framing``: ring reset in a passing packet, a bad check byte, a truncated packet.
+   * - R6
+     - Samples of plane *n* still in the input pipeline are rotated with plane *n* + 1's step.
+     - minor
+     - The strobe travels with the samples, and each stage switches on its own delayed copy.
+     - Bench run ``settings``, with distinct steps on consecutive planes.
+   * - R7
+     - A report clock gate that closes when the drain ends freezes the output with a beat pending, and the beat repeats.
+     - minor
+     - The report registers' gate stays open while any beat is pending.
+     - Bench run ``backpressure``.
+   * - R8
+     - One more butterfly stage moves drain writes into slot 5, where they meet the lane's first write on port B in the four-bank organisation.
+     - minor
+     - Decimation in frequency with the sum written first, and no further stage.
+     - The model's one-access-per-port assertion over whole planes and drains, in ``tests/test_model.py``.
+   * - R9
+     - Macro input hold binds at the slow corner (about 1.0 ns on DIN), so delay sized at the fast corner misses there.
+     - minor
+     - Hold repaired at both corners, including the enables, with about two delay cells budgeted per macro input.
+     - Hold slack on the macro inputs at both corners in the first routed sign-off run (not yet run).
+   * - R10
+     - The plan's pin table gives 40 north pins, and the top macros leave only the west part of the north edge for them.
+     - minor
+     - 40 north pins, confined to the west region.
+     - The floorplan check in CI (``scripts/check_floorplan.py``).
+   * - R11
+     - With sample weights 1 and 3 a word never exceeds 18,432, so saturation and its mutants are never exercised.
+     - minor
+     - Weights 1 and 4: a full-scale period reaches 32,768.
+     - Bench run ``saturation``.
+   * - R12
+     - After a core reset alone an engine restarts its planes at its first strobe, up to 31 periods from the others, and nothing shows it.
+     - minor
+     - Reports carry the plane sequence number, and a restart command restarts the plane count at the next strobe.
+     - Bench runs ``resets`` and ``restart``.
+   * - R13
+     - The cell ceiling of 62,000 lets a netlist far above the 31,000-cell estimate pass.
+     - minor
+     - None to the limit. ``LAGS`` is set at the first synthesis to come nearest 31,000 cells without ABC's buffers, and the README reports the count.
+     - Cell count in the README and ``runs/``.
+   * - S1
+     - A broadcast restart passes the six engines in series, about 200 ns apart, so a strobe can fall between the first and the last engine and their planes stay one period apart.
+     - serious
+     - The first engine holds the packet until just after a strobe, then sends it on marked aligned. All engines restart at the next strobe.
+     - Bench run ``restart`` (a single engine holding the packet until a strobe). Six engines in series are not simulated.
+   * - S2
+     - Halving each FFT stage lets a twiddled difference reach 46,340, which wraps in 16 bits and can give a false peak.
+     - serious
+     - The first stage is scaled by 1/4 and the others by 1/2, in RTL and model.
+     - Bench run ``fft_overflow``, and the model's comparison against a floating-point transform.
+   * - S3
+     - A restart during a drain is either taken as a plane boundary, so the lanes overwrite the draining plane, or leaves no defined report.
+     - serious
+     - A restart discards the open plane, keeps the accumulating macros, and starts no drain. A running drain continues.
+     - Bench run ``restart``.
+   * - S4
+     - A core reset in mid-report leaves the receiver misaligned by beats, and an asynchronous fall of ``result_valid`` can meet the receiver's sampling edge.
+     - serious
+     - A first-beat bit and a beat number in every beat, and ``result_valid`` cleared on a ``core_clk`` edge.
+     - Bench run ``resets``.
+   * - S5
+     - A settings transfer a few cycles after the boundary loads a new set that later pipeline stages take for the plane that the rotators began with the old one.
+     - serious
+     - The whole pending set is copied into one active set at the boundary, and every stage reads only the active set.
+     - Bench run ``settings``.

@@ -1,0 +1,121 @@
+Fringe search engine
+====================
+
+The fringe search engine correlates the 2-bit sample streams of two stations over ``LAGS`` lags and two trial fringe rates. It accumulates the complex products of each lag and rate into a plane of 32 accumulation periods, transforms each lag's period series to fringe rate with a 32-point FFT, and reports the delay-rate peak with a parabolic fit on both axes. One engine is hardened flat as ``fringe_engine`` on IHP SG13G2, with eight RM_IHPSG13_2P_512x32_c2_bm_bist macros, and the processor places it six times. What is seen at the ports is specified in the interface document. This document describes how the engine is built.
+
+Data flow
+---------
+
+Samples enter on the west edge and reports leave on the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``station_interface``
+     - Registers the station pins, acquires the period timing, drives lock and slip, counts valid words and rebroadcasts samples towards the four lag groups
+   * - ``lag_delay_line``
+     - Station B history of ``LAGS + 3`` samples with their valid bits
+   * - ``fringe_rotator`` (2)
+     - Phase accumulator of one trial rate, four phases a cycle, 3-level cosine and sine
+   * - ``lag_product_array``
+     - ``LAGS`` x 2 complex products of four sample pairs, 13-bit pre-accumulators over a frame of 32 words, hold registers
+   * - ``plane_control``
+     - Period, frame and slot counters, plane sequence, which macro of each bank accumulates, and the drain sequence
+   * - ``bank`` (4)
+     - Two ``sram_2p_512x32`` wrappers, the ``accumulator_lane`` and the ``fft_engine`` of one lag group
+   * - ``peak_search``, ``parabolic_fit``
+     - Maximum over the ``LAGS`` x 64 grid, neighbours, three-point fit with a sequential divider, report beats
+   * - ``result_stream``
+     - Sending and pending report registers, valid/ready stream
+   * - ``ring_interface``, ``config_sync``, ``status_sync``
+     - Register ring in ``ring_clk``, settings handshake into the core, status snapshot back
+   * - ``reset_sync``, ``sync_cell``, ``clock_gate``
+     - Wrappers for the reset synchronisers, two-flop synchronisers and the kit's clock gate
+
+Each cycle carries four samples per station. For every lag and rate the product array sums the four products of the word, adds the sum into a pre-accumulator, and copies the pre-accumulator to a hold register every 32 words. In the next frame the bank's lane reads each cell's word for the current period, adds the hold value with saturation and writes it back five cycles after the read. A plane is 32 periods of 512 cycles. When a plane closes its macros drain: the FFT engines transform each cell's 32 period words in place, the peak search reads every magnitude, the fit interpolates, and the report leaves about 5,460 cycles after the closing strobe, well within the 16,384 allowed.
+
+Memories
+--------
+
+The former design held both planes of a bank in one two-port 1024x32 macro, which the current memory release withdraws. Each bank now has two 512x32 macros, one per plane, and the plane travels with every operation to select the macro on the address side and the read register on the data side. The schedule of the four-bank design is kept exactly, so every latency is the same. A bank holds ``C = 2 ceil(LAGS/4)`` cells of 32 words, 448 words at 28 lags and 512 at 32.
+
+The schedule in numbers, for ``LAGS`` = 28:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - From
+   * - Lane accesses per frame
+     - 14 reads, 14 writes
+     - one per cell of the bank
+   * - FFT per cell
+     - 80 butterflies in 10 frames
+     - 5 stages x 16 butterflies, 8 per frame of 16 drain slots
+   * - FFT per plane
+     - 140 frames
+     - 14 cells
+   * - Peak search
+     - 28 frames
+     - 448 words at 16 a frame
+   * - Neighbours and fit
+     - 1 frame, then 40 cycles
+     - four reads, divider of 9 steps per axis
+   * - Report latency
+     - 5,459 cycles
+     - B + 32 x 170 + 16 + 3
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Uncertainty (setup, hold)
+   * - ``core_clk``
+     - 8.533 ns
+     - 50 ns
+     - 0.26 ns, 0.05 ns
+   * - ``ring_clk``
+     - 40 ns, asynchronous to ``core_clk``
+     - 50 ns
+     - 1.2 ns, 0.05 ns
+
+Every clock-domain crossing goes through ``sync_cell``: the settings request and acknowledgement, the core's request for a set after its reset, the status snapshot handshake, the restart request and the strobe indication for the broadcast restart. Held data (the settings set and the status snapshot) is sampled only while its handshake holds it still. Each reset is asserted asynchronously and released through ``reset_sync`` in its own domain; ``test_mode`` bypasses the synchronisers for scan.
+
+Clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``) stop the FFT engines, peak search and fit while no drain runs, the report registers while no beat is pending, and the core's configuration registers between updates. ``scan_enable`` opens every gate.
+
+Timing budgets
+--------------
+
+- A macro read at the slow corner takes 6.56 to 6.70 ns from clock to data, about 6.95 ns with the 5% derate. Of 8.533 ns less 0.26 ns uncertainty about 1.3 ns remains for the wire to the read register and its setup, so the read register sits at the macro pins with no logic in front, and the macro clocks must arrive no later than the read registers' clocks.
+- Station inputs have 8.533 - 5.55 - 0.26 = 2.72 ns from pin to register, and the status outputs the same from register to pin. Only pin registers stand there, and the samples are rebroadcast through replicated registers over the next cycles.
+- ``result_ready`` has 8.533 - 3.84 - 0.26 = 4.43 ns to its register at the east edge.
+- The ring pins have 40 - 16 - 1.2 = 22.8 ns, ample for the decode between ``ring_in`` and ``ring_out``.
+- No stage of the lane, butterfly, magnitude or comparator exceeds about 6.5 ns of logic at the slow corner, counting the scan mux of about 0.18 ns.
+- Macro input hold binds at the slow corner: about 1.0 ns on DIN and ADDR and 0.5 ns on the enables, against a clock-to-output of 0.36 ns. Hold is repaired at both corners, with about two delay cells budgeted for each of the roughly 430 timed macro inputs (about 14,000 um2 over the four channels).
+
+Floorplan
+---------
+
+The outline is a rectangle 1.5 wide to 1 tall at 52% starting utilisation, counting standard cells and macros over the core. With about 0.5 mm2 of cells and 1.205 mm2 of macros the core is near 2,240 x 1,490 um. The outline is fixed from the synthesised area at RTL freeze.
+
+The eight macros (685.49 x 219.77 um, pins on one long edge, Metal1 to Metal4 blocked) fill the east 1,420 um as a 2 x 2 array of bank sandwiches. In each bank the plane 0 macro (R0, pins down) sits above the plane 1 macro (MX, pins up), so both face one horizontal channel of about 180 um that holds the bank's read registers, lane, FFT engine and write registers. Bit *i* of both planes lines up, so the plane select is short. Banks 0 and 2 form the west column and banks 1 and 3 the east column, with channels in line, so the east column's lanes are fed through the west column's channel. The channel between the bank rows holds the peak search, fit and result stream and reaches the east edge, where the result pins sit at mid height.
+
+The west 800 um holds the station interface at mid height on the west edge, the rotators and lag line next to it, and the four product-array groups, each level with its bank's channel. The ring interface, configuration registers and synchronisers sit in the north-west corner under the north pins. The north edge carries 40 pins, all over the west region, because only Metal5 is open over the top macros.
+
+Power grid
+----------
+
+The grid uses Metal1 rails, Metal5 horizontal stripes and TopMetal1 vertical stripes, with the block's supply pins on TopMetal1. Over each macro, Metal5 stripes cross its upright Metal4 VDD!, VDDARRAY! and VSS! pins. TopMetal2 is left to the chip, and signals route on Metal1 to Metal5. The static drop must stay within 3% on each rail.
+
+Clock tree and scan
+-------------------
+
+The clock tree holds the Liberty fanout limit of 8. The sixteen macro clock pins sit at the middle of each macro's pin edge and are balanced slightly early against the read registers. Every flop becomes a mux-D scan flop (``sg13g2_sdfrbp_1``), on eight core chains and one ring chain, stitched by location after placement. No chain crosses a domain or ends on a synchroniser's first stage.

@@ -1,0 +1,26 @@
+include = "signoff/fringe_engine.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/fringe_engine/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/fringe_engine/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/fringe_engine/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fringe_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fringe_engine_shift.sdc"]
+
+# The bench observes the macro pins through the project's own macro model
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/rm_ihpsg13g2_2p_512x32_model.sv"]
+
+[[inserted]]
+hold = { scan_enable = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
