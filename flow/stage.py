@@ -1,0 +1,80 @@
+#!/usr/bin/env python3
+"""Run one ORFS stage when the content of its inputs has changed."""
+
+import argparse
+import hashlib
+import pathlib
+import subprocess
+import sys
+
+STAGES = {
+    "synth": {"outputs": ["1_synth.odb", "1_synth.sdc"], "clean": "clean_synth"},
+    "floorplan": {"outputs": ["2_floorplan.odb", "2_floorplan.sdc"], "clean": "clean_floorplan"},
+    "place": {"outputs": ["3_place.odb", "3_place.sdc"], "clean": "clean_place"},
+}
+ORDER = list(STAGES)
+
+
+def digest(files, values, upstream):
+    hasher = hashlib.sha256()
+    for value in values:
+        hasher.update(value.encode() + b"\0")
+    for name in sorted(set(files)):
+        path = pathlib.Path(name)
+        if not path.is_file():
+            sys.exit(f"stage: input {name} is missing")
+        hasher.update(name.encode() + b"\0" + path.read_bytes() + b"\0")
+    hasher.update(upstream.encode())
+    return hasher.hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("stage", choices=ORDER)
+    parser.add_argument("--results", required=True)
+    parser.add_argument("--stamps", required=True)
+    parser.add_argument("--inputs", nargs="*", default=[])
+    parser.add_argument("--values", nargs="*", default=[])
+    if "--" not in sys.argv:
+        sys.exit("stage: no ORFS command after --")
+    split = sys.argv.index("--")
+    args = parser.parse_args(sys.argv[1:split])
+    orfs = sys.argv[split + 1:]
+
+    results = pathlib.Path(args.results)
+    stamps = pathlib.Path(args.stamps)
+    stamps.mkdir(parents=True, exist_ok=True)
+
+    # Upstream stages are taken as they are. Make's -o keeps ORFS from
+    # rebuilding them because of file dates alone.
+    upstream = ""
+    keep = []
+    for earlier in ORDER[:ORDER.index(args.stage)]:
+        stamp = stamps / f"{earlier}.sha256"
+        if not stamp.is_file():
+            sys.exit(f"stage: {earlier} has not been run")
+        upstream += stamp.read_text().strip()
+        for output in STAGES[earlier]["outputs"]:
+            keep += ["-o", str(results / output)]
+
+    stamp = stamps / f"{args.stage}.sha256"
+    wanted = digest(args.inputs, args.values, upstream)
+    outputs = [results / output for output in STAGES[args.stage]["outputs"]]
+    if stamp.is_file() and stamp.read_text().strip() == wanted and all(path.is_file() for path in outputs):
+        print(f"stage: {args.stage} is up to date ({wanted[:12]})")
+        return
+
+    stamp.unlink(missing_ok=True)
+    for later in ORDER[ORDER.index(args.stage) + 1:]:
+        (stamps / f"{later}.sha256").unlink(missing_ok=True)
+    print(f"stage: running {args.stage} ({wanted[:12]})", flush=True)
+    subprocess.run(orfs + keep + [STAGES[args.stage]["clean"]], check=True)
+    subprocess.run(orfs + keep + [args.stage], check=True)
+    missing = [str(path) for path in outputs if not path.is_file()]
+    if missing:
+        sys.exit(f"stage: {args.stage} left no {' '.join(missing)}")
+    stamp.write_text(wanted + "\n")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,17 @@
+// Latch-based clock gate from the standard cell library
+
+module clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic scan_enable,
+    output logic gated_clk
+);
+
+    sg13g2_slgcp_1 u_gate (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (scan_enable),
+        .GCLK (gated_clk)
+    );
+
+endmodule
