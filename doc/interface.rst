@@ -182,7 +182,7 @@ Frames and accumulation
 
 A period is 16 frames of 32 words. Frame *f* of period *p* covers words 32f to 32f + 31 of the period. Each cell (*l*, *r*) keeps one 32-bit word per period in the accumulating plane, {Q[15:0], I[15:0]}, two's complement. The frame sum of (I, Q) is added to the period's word once per frame with saturation of each component to [-32768, 32767] at every addition. The first frame of a period overwrites the word instead of adding to it. A full-scale period with zero rotator phase (all samples +4 or all -4 on both stations, step 0) reaches 32,768 and saturates at 32,767. Any saturating addition sets the saturation flag of the plane whose word it writes.
 
-Settings take effect per plane: the steps, thresholds and settings count of a plane are those of the active set, which is loaded from the pending set at the plane's boundary cycle.
+Settings take effect per plane: the steps, thresholds and settings count of a plane are those of the active set, which is loaded from the pending set at the boundary cycle that starts the plane (the acquiring strobe, the close of the previous plane or a restart). A boundary cycle belongs to the plane it starts, so a missing closing strobe flags the new plane.
 
 Memory organisation and frame schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -214,9 +214,9 @@ The closing strobe of plane *q* is the boundary cycle *B* that ends its period 3
 
 3. **Neighbours**, drain frame ``12 C``. The magnitudes at (*l* - 1, *j*), (*l* + 1, *j*), (*l*, *j* - 1) and (*l*, *j* + 1) are read in slots 16 to 19 of that frame, each from the bank that holds it. A neighbour outside the grid reads as 0 and sets the edge flag of its axis.
 
-4. **Fit** on each axis from the peak magnitude *p* and the neighbours *m-* (lower index) and *m+* (upper index). With ``D = 2 p - m- - m+``: on an edge the offset is 0; if ``D = 0`` (all three equal) the offset is 0 and the flat flag of that axis is set; otherwise the offset is ``(m+ - m-) * 128 / D`` truncated towards zero, a 9-bit signed value in units of 1/256 grid step (-128 to 128).
+4. **Fit** on each axis from the peak magnitude *p* and the neighbours *m-* (lower index) and *m+* (upper index). With ``D = 2 p - m- - m+``: if ``D = 0`` (all three equal, which on an edge means all zero) the offset is 0 and the flat flag of that axis is set, also on an edge; otherwise on an edge the offset is 0; otherwise the offset is ``(m+ - m-) * 128 / D`` truncated towards zero, a 9-bit signed value in units of 1/256 grid step (-128 to 128).
 
-5. **Report**. The report is complete at the end of drain frame ``12 C``. If the result stream is idle, ``result_valid`` rises with beat 0 in cycle ``T1 = B + 32 (12 C + 2) + 16``. For ``LAGS`` = 28 that is *B* + 5,456, and with ``result_ready`` high the last beat is taken in *B* + 5,459. This is ``FIGURE report_latency_cycles 5459`` for ``LAGS`` = 28.
+5. **Report**. The report is complete in cycle ``T1 - 1`` and enters the sending or pending register at the edge that ends that cycle. If the result stream is idle, ``result_valid`` rises with beat 0 in cycle ``T1 = B + 32 (12 C + 2) + 16``. For ``LAGS`` = 28 that is *B* + 5,456, and with ``result_ready`` high the last beat is taken in *B* + 5,459. This is ``FIGURE report_latency_cycles 5459`` for ``LAGS`` = 28.
 
 Twiddle factors ``W[e] = (round(16384 cos(2 pi e / 32)), round(-16384 sin(2 pi e / 32)))``:
 
@@ -392,7 +392,7 @@ Bit 7 of bytes 1 to 4 and bits [6:4] of bytes 2 and 3 are 0. Each engine forward
 - Otherwise, an engine that receives hop count 0 serves the packet: it sets the served bit and, for a read, puts the register value in bytes 2 and 3. An engine that receives a hop count above 0 forwards it decreased by one.
 - When a header or data byte is changed, the check byte is corrected so that a good packet stays good and a bad one stays bad.
 
-An engine acts on a packet only after its check byte has arrived and matches. A header that arrives in place of bytes 1 to 4 abandons the packet in progress and starts a new one. Abandoned packets and check mismatches count in the framing error register. After its own reset an engine ignores bytes until the next header. ``ring_out`` is a register without asynchronous reset: while ``ring_rst_n`` is low it goes to idle at the next ``ring_clk`` edge, and bytes that arrive during the reset are lost.
+A byte sampled from ``ring_in`` at a ``ring_clk`` rising edge appears on ``ring_out`` after that same edge. Idle bytes inside a packet count as packet bytes. An engine acts on a packet only after its check byte has arrived and matches, and every check mismatch counts in the framing error register, whatever the packet's hop count or served bit. A header that arrives in place of bytes 1 to 4 abandons the packet in progress and starts a new one. Abandoned packets and check mismatches count in the framing error register. After its own reset an engine ignores bytes until the next header. ``ring_out`` is a register without asynchronous reset: while ``ring_rst_n`` is low it goes to idle at the next ``ring_clk`` edge, and bytes that arrive during the reset are lost.
 
 Registers
 ~~~~~~~~~
@@ -417,7 +417,7 @@ Registers
      - Valid threshold, low then high byte
    * - 0x10
      - read
-     - Status: locked [0], acquired [1], transfer busy [2], restart waiting [3]
+     - Status: locked [0], acquired [1], transfer busy [2] (from an apply until the core's acknowledgement has fallen, including a remembered apply), restart waiting [3] (the core's flag)
    * - 0x11, 0x12
      - read
      - Sequence number of the open plane, low then high byte
@@ -453,7 +453,7 @@ Restart
 
 A restart discards the open plane. The engine starts a new plane with sequence number 0 at the first boundary strobe (a strobe that falls on a boundary cycle) after the restart request reaches the core. Accumulation continues in the same macro from period 0, and no drain or report is made for the discarded plane, even when it had completed period 31. A drain that is running continues unchanged. The new plane takes the pending set as at any plane boundary. In acquisition the acquiring strobe clears a waiting restart request.
 
-An addressed restart (broadcast bit 0) is served like any other packet. A broadcast restart must take effect at the same strobe in all six engines, although it passes them in series. The first engine to receive it finds the aligned bit 0. It holds the packet, forwarding idle bytes in its place and dropping any other bytes that arrive meanwhile, until the first strobe seen by its core after the check byte has arrived. It then sends the packet on with the aligned bit set and requests the restart. An engine that receives a broadcast restart with the aligned bit set forwards it at once and requests the restart. All engines therefore request within a few microseconds after one strobe and restart at the next, as long as the strobes of the six engines coincide. A broadcast restart with a bad check byte is dropped by the first engine.
+An addressed restart (broadcast bit 0) is served like any other packet. A broadcast restart must take effect at the same strobe in all six engines, although it passes them in series. The first engine to receive it finds the aligned bit 0. Its header has already left when the opcode arrives, so the engine forwards the header unchanged and replaces bytes 1 to 4 by a broadcast read of address 0 with zero data and a matching check byte, which the other engines ignore. It holds the restart until the first strobe seen by its core after the check byte has arrived, then sends the whole packet with the aligned bit set in place of idle bytes and requests the restart. While it holds the restart it drops every arriving byte, so the ring carries no other traffic until that engine's core sees a strobe or its ring is reset. After sending the held packet the engine decodes from the next header. An engine that receives a broadcast restart with the aligned bit set forwards it at once and requests the restart. All engines therefore request within a few microseconds after one strobe and restart at the next, as long as the strobes of the six engines coincide. A broadcast restart with a bad check byte is not held: the first engine forwards it as the broadcast read above and does not act on it. A restart request that reaches the core in the cycle after a boundary strobe, or later, waits for the next boundary strobe.
 
 Resets
 ------

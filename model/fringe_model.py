@@ -260,6 +260,7 @@ def run_control(stimulus, latency_override=None):
         # ring domain
         if stimulus.ring_reset[t]:
             ring.reset()
+            hold_armed = None
             ring_was_reset = True
             while packet_number < len(packets) and packets[packet_number][0] <= t:
                 packet_number += 1

@@ -217,6 +217,7 @@ module bank #(
     end
 
     // Stage 3: plane mux
+    logic [31:0] mux_word;
     logic [31:0] word;
     logic        lane_3;
     logic        top_3;
@@ -224,8 +225,11 @@ module bank #(
     logic        magnitude_3;
     logic        plane_3;
     logic        overwrite_3;
+    logic [3:0]  twiddle_3;
     logic        first_3;
     logic [8:0]  address_3;
+
+    assign mux_word = plane_2 ? read_data_1 : read_data_0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -236,16 +240,18 @@ module bank #(
             magnitude_3 <= 1'b0;
             plane_3 <= 1'b0;
             overwrite_3 <= 1'b0;
+            twiddle_3 <= '0;
             first_3 <= 1'b0;
             address_3 <= '0;
         end else begin
-            word <= plane_2 ? read_data_1 : read_data_0;
+            word <= mux_word;
             lane_3 <= lane_2;
             top_3 <= top_2;
             bottom_3 <= bottom_2;
             magnitude_3 <= magnitude_2;
             plane_3 <= plane_2;
             overwrite_3 <= overwrite_2;
+            twiddle_3 <= twiddle_2;
             first_3 <= first_2;
             address_3 <= address_2;
         end
@@ -284,8 +290,11 @@ module bank #(
     fft_engine u_fft (
         .clk             (drain_clk),
         .rst_n           (rst_n),
+        .mux_word        (mux_word),
         .word            (word),
-        .twiddle         (twiddle_2),
+        .twiddle_low     (twiddle_2),
+        .twiddle_high    (twiddle_3),
+        .high_pass       (bottom_3),
         .first_stage     (first_4),
         .sum_word        (sum_word),
         .difference_word (difference_word),

@@ -115,6 +115,7 @@ module fringe_engine #(
         .step        (active_step_0),
         .plane_start (word_plane_start),
         .word_a      (word_a),
+        .word_valid  (word_valid),
         .rotated_i   (rotated_i_0),
         .rotated_q   (rotated_q_0)
     );
@@ -125,6 +126,7 @@ module fringe_engine #(
         .step        (active_step_1),
         .plane_start (word_plane_start),
         .word_a      (word_a),
+        .word_valid  (word_valid),
         .rotated_i   (rotated_i_1),
         .rotated_q   (rotated_q_1)
     );

@@ -12,6 +12,7 @@ module fringe_rotator #(
     input  logic [31:0]            step,
     input  logic                   plane_start,
     input  logic [7:0]             word_a,
+    input  logic                   word_valid,
     output logic [GROUPS*12-1:0]   rotated_i,
     output logic [GROUPS*12-1:0]   rotated_q
 );
@@ -40,20 +41,24 @@ module fringe_rotator #(
     // Phase stage
     logic        restart;
     logic [7:0]  phase_a;
+    logic        phase_valid;
     logic [31:0] phase_base;
     logic [31:0] base_now;
     logic [31:0] phase [4];
     logic [2:0]  sector [4];
     logic [2:0]  sector_reg [4];
     logic [7:0]  sector_a;
+    logic        sector_valid;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            restart <= 1'b0;
-            phase_a <= '0;
+            restart     <= 1'b0;
+            phase_a     <= '0;
+            phase_valid <= 1'b0;
         end else begin
-            restart <= plane_start;
-            phase_a <= word_a;
+            restart     <= plane_start;
+            phase_a     <= word_a;
+            phase_valid <= word_valid;
         end
     end
 
@@ -81,17 +86,19 @@ module fringe_rotator #(
             for (int k = 0; k < 4; k++) begin
                 sector_reg[k] <= '0;
             end
-            sector_a <= '0;
+            sector_a     <= '0;
+            sector_valid <= 1'b0;
         end else begin
             for (int k = 0; k < 4; k++) begin
                 sector_reg[k] <= sector[k];
             end
-            sector_a <= phase_a;
+            sector_a     <= phase_a;
+            sector_valid <= phase_valid;
         end
     end
 
     // Rotation
-    // A rotated sample is coded {nonzero, negative, large_sample} for 0, +-1, +-4.
+    // A rotated sample is coded {nonzero, negative, large} for 0, +-1, +-4.
     logic [11:0] next_i;
     logic [11:0] next_q;
 
@@ -110,15 +117,17 @@ module fringe_rotator #(
         assign sign         = sector_a[2*k+1];
         assign large_sample        = sector_a[2*k];
 
-        assign next_i[3*k +: 3] = {!cos_zero, sign ^ cos_negative, large_sample};
-        assign next_q[3*k +: 3] = {!sin_zero, !(sign ^ sin_negative), large_sample};
+        assign next_i[3*k +: 3] = {sector_valid && !cos_zero, sign ^ cos_negative, large_sample};
+        assign next_q[3*k +: 3] = {sector_valid && !sin_zero, !(sign ^ sin_negative), large_sample};
     end
 
     // Group copies
+    // The keep attribute stops synthesis from merging the identical copies.
     for (genvar g = 0; g < GROUPS; g++) begin : g_copy
-        (* keep *) logic [11:0] copy_i;
-        (* keep *) logic [11:0] copy_q;
+        logic [11:0] copy_i;
+        logic [11:0] copy_q;
 
+        (* keep *)
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 copy_i <= '0;

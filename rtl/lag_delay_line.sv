@@ -51,8 +51,8 @@ module lag_delay_line #(
 
     // Group tap copies
     for (genvar g = 0; g < 4; g++) begin : g_group
-        (* keep *) logic [TAPS*3-1:0] taps;
-        (* keep *) logic              frame_first;
+        logic [TAPS*3-1:0] taps;
+        logic              frame_first;
         logic [TAPS*3-1:0]            taps_next;
 
         for (genvar t = 0; t < TAPS; t++) begin : g_tap
@@ -63,6 +63,7 @@ module lag_delay_line #(
             end
         end
 
+        (* keep *)
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 taps        <= '0;

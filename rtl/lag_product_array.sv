@@ -54,6 +54,7 @@ module lag_product_array #(
         // so the hold takes the accumulator while it still holds the frame.
         logic hold_load;
 
+        (* keep *)
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 hold_load <= 1'b0;
@@ -74,8 +75,9 @@ module lag_product_array #(
                 localparam int LAG = g * G + local_lag;
 
                 // One frame flag copy per lag keeps the fanout small
-                (* keep *) logic frame_first;
+                logic frame_first;
 
+                (* keep *)
                 always_ff @(posedge clk or negedge rst_n) begin
                     if (!rst_n) begin
                         frame_first <= 1'b0;

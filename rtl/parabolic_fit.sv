@@ -3,7 +3,7 @@
 // restoring divider takes eight cycles for the quotient 128 |m+ - m-| / D,
 // which cannot exceed 128 because p is the largest magnitude of the grid.
 // The sign is applied when the last quotient bit is in, so the offset
-// truncates towards zero.
+// truncates towards zero. The flat flag follows D = 0 on an edge too.
 
 module parabolic_fit (
     input  logic        clk,
@@ -55,7 +55,7 @@ module parabolic_fit (
             negative <= difference[16];
             busy <= !at_edge && denominator != 18'd0;
             offset <= '0;
-            flat <= !at_edge && denominator == 18'd0;
+            flat <= denominator == 18'd0;
         end else if (busy) begin
             quotient <= {quotient[6:0], fits};
             if (fits) begin

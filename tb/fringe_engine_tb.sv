@@ -386,6 +386,8 @@ module fringe_engine_tb;
     gap_forbidden = 1'b0;
 
     if (taken) begin
+      if (beat_trace)
+        $display("BEAT %08h%016h", t, result_data);
       beat_number = int'(result_data[62:61]);
       if (beat_number != next_beat_number || result_data[63] != (beat_number == 0))
         fail($sformatf("beat number %0d (first-beat bit %b) taken where beat %0d was due, data %h",
@@ -552,8 +554,12 @@ module fringe_engine_tb;
   bit expect_any = 1'b0;
 
   bit ring_trace = 1'b0;
+  bit beat_trace = 1'b0;
 
-  initial ring_trace = $test$plusargs("ring_trace");
+  initial begin
+    ring_trace = $test$plusargs("ring_trace");
+    beat_trace = $test$plusargs("beat_trace");
+  end
 
   always @(negedge ring_rst_n)
     ring_reset_pulse = 1'b1;
@@ -663,7 +669,7 @@ module fringe_engine_tb;
       1: begin
         if (!lookahead && in_bytes[0][6:5] == 2'b01 && !in_bytes[0][1] && current[6:5] == 2'd3)
           packet_kind = HOLD;
-        out_bytes[1] = (packet_kind == HOLD) ? 8'h00 : current;
+        out_bytes[1] = (packet_kind == HOLD) ? 8'h20 : current;
         expect_byte(out_bytes[1]);
         packet_position = 2;
       end
@@ -673,7 +679,7 @@ module fringe_engine_tb;
           register_read(in_bytes[1][4:0]);
           out_bytes[2] = {4'h0, read_value[7:4]};
           expect_byte(out_bytes[2], {4'hF, read_mask[7:4]});
-          if (expect_alt_valid_read())
+          if (read_has_alternative())
             expect_either(out_bytes[2], {4'h0, read_alt[7:4]});
         end else begin
           if (packet_kind == HOLD)
@@ -687,7 +693,7 @@ module fringe_engine_tb;
         if (packet_kind == SERVE && in_bytes[1][6:5] == 2'd1) begin
           out_bytes[3] = {4'h0, read_value[3:0]};
           expect_byte(out_bytes[3], {4'hF, read_mask[3:0]});
-          if (expect_alt_valid_read())
+          if (read_has_alternative())
             expect_either(out_bytes[3], {4'h0, read_alt[3:0]});
         end else begin
           if (packet_kind == HOLD)
@@ -703,7 +709,7 @@ module fringe_engine_tb;
     endcase
   endfunction
 
-  function automatic bit expect_alt_valid_read();
+  function automatic bit read_has_alternative();
     return read_alt != read_value;
   endfunction
 
@@ -723,10 +729,10 @@ module fringe_engine_tb;
     else
       packet_kind = FORWARD;
     case (packet_kind)
-      PASS: out_bytes[0] = header;
+      PASS, HOLD: out_bytes[0] = header;
       SERVE: out_bytes[0] = header | 8'h40;
       FORWARD: out_bytes[0] = header - 8'h04;
-      default: out_bytes[0] = 8'h00;
+      default: out_bytes[0] = header;
     endcase
     expect_byte(out_bytes[0]);
     packet_position = 1;
@@ -742,8 +748,10 @@ module fringe_engine_tb;
     if (!good)
       count_framing_error();
 
+    // The header has left before the opcode arrives, so the first engine
+    // turns the rest of an unaligned broadcast restart into a broadcast read
     if (packet_kind == HOLD) begin
-      expect_byte(8'h00);
+      expect_byte((in_bytes[0] ^ 8'h20) & 8'h7f);
       if (good) begin
         held_packet[0] = in_bytes[0] | 8'h02;
         held_packet[1] = in_bytes[1];

@@ -1,0 +1,13 @@
+# Mirror one plane 1 macro back to R0 and drop a cell into its keep-out
+import sys
+
+import odb
+
+database = odb.read_db(odb.dbDatabase.create(), sys.argv[1])
+block = database.getChip().getBlock()
+macro = next(inst for inst in block.getInsts() if inst.getMaster().isBlock() and "u_plane1" in inst.getName())
+macro.setOrient("R0")
+box = macro.getBBox().getBox()
+cell = next(inst for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.isPlaced())
+cell.setLocation(box.xMin() + 1000, box.yMax() + 1000)
+odb.write_db(database, sys.argv[2])
