@@ -35,10 +35,12 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # Floorplan
 CORE_WIDTH ?= 2245.44
 CORE_HEIGHT ?= 1489.32
-CORE_MARGIN ?= 10.08
-export CORE_WIDTH CORE_HEIGHT CORE_MARGIN
-export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN)" | bc)
-export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN)" | bc)
+# The margins are whole sites across and whole rows up, or the core snaps.
+CORE_MARGIN_X = 10.08
+CORE_MARGIN_Y = 11.34
+export CORE_WIDTH CORE_HEIGHT
+export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN_Y)" | bc)
+export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN_Y)" | bc)
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
@@ -58,6 +60,7 @@ export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 export SKIP_REPORT_METRICS = 1
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_connect.tcl
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

@@ -3,6 +3,7 @@
 FRINGE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD ?= $(FRINGE_ROOT)/build/flow
 FLOW_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/fringe_engine/base
+PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
 FLOW_THREADS ?= 8
 LAGS ?= 28
 
@@ -30,7 +31,7 @@ FLOW_VALUES := LAGS=$(LAGS) $(if $(CORE_WIDTH),CORE_WIDTH=$(CORE_WIDTH)) $(if $(
 
 export FRINGE_ROOT
 
-.PHONY: memories synth floorplan place flow-gate
+.PHONY: memories synth floorplan place gate check-floorplan check-withdrawn flow-gate
 
 memories:
 	python3 $(FRINGE_ROOT)/flow/memory_list.py --output $(FLOW_BUILD)/memories.mk
@@ -42,10 +43,22 @@ floorplan: synth
 	$(STAGE) floorplan --inputs $(FLOORPLAN_SCRIPTS) $(FLOW_SETTINGS) --values $(FLOW_VALUES) -- $(ORFS)
 
 place: floorplan
-	$(STAGE) place --inputs $(FLOW_SETTINGS) --values $(FLOW_VALUES) -- $(ORFS)
+	$(STAGE) place --inputs $(FRINGE_ROOT)/flow/place_connect.tcl $(FLOW_SETTINGS) --values $(FLOW_VALUES) -- $(ORFS)
 
-# CI gate after placement
-flow-gate: place
-	cd $(FRINGE_ROOT) && openroad -threads $(FLOW_THREADS) -no_splash -exit flow/gate.tcl
-	python3 $(FRINGE_ROOT)/scripts/check_withdrawn.py $(FLOW_BUILD)
-	python3 $(FRINGE_ROOT)/scripts/check_floorplan.py --odb $(FLOW_RESULTS)/3_place.odb --config $(FRINGE_ROOT)/flow/config.mk
+# Checks after placement
+GATE_SDC := $(addprefix $(FRINGE_ROOT)/constraints/,fringe_engine_func.sdc fringe_engine_shift.sdc fringe_engine_flow.sdc)
+SCAN_STATE ?= --scan-not-inserted
+
+gate: place
+	cd $(FRINGE_ROOT) && python3 flow/gate.py --odb $(PLACED_ODB) --sdc $(GATE_SDC) \
+	  --slow-libs "$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
+	  --fast-libs "$$($(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')" \
+	  --logs $(FLOW_BUILD)/gate --threads $(FLOW_THREADS)
+
+check-floorplan: place
+	python3 $(FRINGE_ROOT)/scripts/check_floorplan.py --odb $(PLACED_ODB) --config $(FRINGE_ROOT)/flow/config.mk $(SCAN_STATE)
+
+check-withdrawn: place
+	python3 $(FRINGE_ROOT)/scripts/check_withdrawn.py $(FLOW_BUILD) $(FRINGE_ROOT)/flow/config.mk
+
+flow-gate: gate check-floorplan check-withdrawn

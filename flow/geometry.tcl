@@ -35,9 +35,8 @@ set row_height 3.78
 set east_column [expr {$core_left + floor(($core_right - $macro_width - $core_left) / $site_width) * $site_width}]
 set west_column [expr {$core_left + floor(($east_column - $column_gap - $macro_width - $core_left) / $site_width) * $site_width}]
 
-set sandwich_height [expr {2 * $macro_height + $bank_channel}]
 set top_plane0 [expr {$core_bottom + floor(($core_top - $macro_height - $core_bottom) / $row_height) * $row_height}]
-set top_plane1 [expr {$core_bottom + floor(($core_top - $sandwich_height - $core_bottom) / $row_height) * $row_height}]
+set top_plane1 [expr {$core_bottom + floor(($top_plane0 - $bank_channel - $macro_height - $core_bottom) / $row_height) * $row_height}]
 set bottom_plane1 $core_bottom
 set bottom_plane0 [expr {$core_bottom + ceil(($macro_height + $bank_channel) / $row_height) * $row_height}]
 

@@ -17,21 +17,9 @@ foreach inst [$block getInsts] {
   set y [set ${row}_plane$plane]
   set orientation [expr {$plane ? "MX" : "R0"}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
-  $inst setPlacementStatus FIXED
+  $inst setPlacementStatus FIRM
   incr placed
 }
 if {$placed != 8} {
   error "placed $placed of 8 bank macros"
-}
-
-# Nothing is placed between the two columns, where it would be cut off
-# between the macros.
-set gap_left [expr {$west_column + $macro_width}]
-foreach row {top bottom} {
-  foreach plane {0 1} {
-    set y [set ${row}_plane$plane]
-    set blockage [odb::dbBlockage_create $block \
-      [ord::microns_to_dbu $gap_left] [ord::microns_to_dbu $y] \
-      [ord::microns_to_dbu $east_column] [ord::microns_to_dbu [expr {$y + $macro_height}]]]
-  }
 }

@@ -24,3 +24,22 @@ hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# Functional ports keep their functional budgets while shifting at 50 ns
+[[timing.port]]
+name = "station_*"
+modes = ["shift"]
+input_ns = [0.0, 5.55]
+output_ns = [0.0, 5.55]
+
+[[timing.port]]
+name = "result_*"
+modes = ["shift"]
+input_ns = [0.0, 3.84]
+output_ns = [0.0, 3.84]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]

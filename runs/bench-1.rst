@@ -1,0 +1,19 @@
+bench-1: first full bench pass on the RTL
+=========================================
+
+``signoff run signoff/fringe_engine.toml --only lock,design,bench,coverage,mutants -j 8`` on commit 4aeca7e.
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        14 of 14 items passed, 25 s
+   PASS  coverage     3 of 3 items passed, 45 s
+   ERROR mutants      0 of 1 items passed, 57 s
+   figures: bench_loop_latency_cycles=5 bench_report_latency_cycles=5459
+
+All ten runs pass. The workload run measures a loop latency of 5 cycles at the macro pins and a report latency of 5,459 cycles, both equal to the reference model's four-bank figures for 28 lags. The ten runs take about 14 s together in Verilator.
+
+Two earlier misses decided RTL and specification changes. ``slip_valid`` gave a peak magnitude of 2,709 against the model's 2,707 because the rotator did not zero station A of an invalid word. ``edges`` differed because the fit set the flat flag only away from the grid's edge; the specification now sets it whenever the curvature is zero, since the tie-break makes a flat peak impossible anywhere else. ``restart`` failed on ``ring_out`` because the header of a broadcast restart leaves before its opcode arrives; the specification now describes the broadcast read that the first engine sends in its place.
+
+Mutants could not be judged. With no mutant on, the design as Yosys reads it gives a different beat 1 (peak fields) in the workload run, at cycle 23341: expected ``2b9c2e00bdb907d0``, actual ``2e4001442a800000``. The same reader feeds synthesis, so the cause must be found before any netlist is trusted.
