@@ -12,6 +12,12 @@ if ! python3 "$root/scripts/check_withdrawn.py" "$scratch/memories.mk"; then
   status=1
 fi
 
+cases=$(ls "$root"/tests/cases/withdrawn/* 2>/dev/null | wc -l)
+if [ "$cases" -lt 2 ]; then
+  echo "test_withdrawn: FAIL the bad inputs in tests/cases/withdrawn are missing"
+  status=1
+fi
+
 for case in "$root"/tests/cases/withdrawn/*; do
   if python3 "$root/scripts/check_withdrawn.py" "$case"; then
     echo "test_withdrawn: FAIL $case passed"
