@@ -225,11 +225,18 @@ module ring_interface #(
 
     assign address = command[4:0];
 
+    // The byte is written through a decoder, not a variable part select.
+    // Yosys turns that select into a shift with a negative part-select start
+    // in its Verilog output, which Verilator simulates wrongly.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             staging <= '0;
-        end else if (good_action && command[6:5] == WRITE && address <= 5'h0B) begin
-            staging[8*address +: 8] <= {data_high[3:0], data_low[3:0]};
+        end else if (good_action && command[6:5] == WRITE) begin
+            for (int i = 0; i < 12; i++) begin
+                if (address == 5'(i)) begin
+                    staging[8*i +: 8] <= {data_high[3:0], data_low[3:0]};
+                end
+            end
         end
     end
 

@@ -51,6 +51,6 @@ Status
 ------
 
 - The RTL passes all ten bench runs under ``signoff run --only lock,design,bench`` and reaches 90% line and branch coverage.
-- Mutants are open: the RTL as Yosys reads it does not yet pass the workload run.
+- Mutants are open: 22 of 30 caught over all modules (bar 85%), 17 of 20 in control logic (bar 70%).
 - The flow places the full RTL on the designed floorplan at -0.32 ns worst setup slack, but at 71.6% utilisation with unstitched scan chains. Clock trees, routing and everything after them are open.
 - RTL freeze is not declared.

@@ -16,4 +16,11 @@ All ten runs pass. The workload run measures a loop latency of 5 cycles at the m
 
 Two earlier misses decided RTL and specification changes. ``slip_valid`` gave a peak magnitude of 2,709 against the model's 2,707 because the rotator did not zero station A of an invalid word. ``edges`` differed because the fit set the flat flag only away from the grid's edge; the specification now sets it whenever the curvature is zero, since the tie-break makes a flat peak impossible anywhere else. ``restart`` failed on ``ring_out`` because the header of a broadcast restart leaves before its opcode arrives; the specification now describes the broadcast read that the first engine sends in its place.
 
-Mutants could not be judged. With no mutant on, the design as Yosys reads it gives a different beat 1 (peak fields) in the workload run, at cycle 23341: expected ``2b9c2e00bdb907d0``, actual ``2e4001442a800000``. The same reader feeds synthesis, so the cause must be found before any netlist is trusted.
+Mutants could not be judged. With no mutant on, the design as Yosys reads it gives a different beat 1 (peak fields) in the workload run, at cycle 23341: expected ``2b9c2e00bdb907d0``, actual ``2e4001442a800000``. The cause was the staging write in ``ring_interface``: Yosys writes the variable part select ``staging[8*address +: 8]`` as a shift with a negative start in its Verilog output, which Verilator then simulates wrongly, so the staging registers took the wrong bytes. The write now goes through a decoder of the twelve staging bytes, which reads the same in every tool. With that change the mutant run judges every mutant:
+
+::
+
+   all      73.333 % (at least 85), 22 of 30 caught (2 others proved equivalent)
+   control  85 % (at least 70), 17 of 20 caught (3 others proved equivalent)
+
+The survivors sit in the lag products' magnitude and sign, the fit's step counter, the transfer-busy and snapshot flags, a reset synchroniser stage, the drain clock gate's enable, the valid-low comparison and two registers without reset. Each needs a better test; none is fixed by changing the design.
