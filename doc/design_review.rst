@@ -75,8 +75,8 @@ The plan was reviewed by reading, before design work, against the requirements. 
    * - R13
      - The cell ceiling of 62,000 lets a netlist far above the 31,000-cell estimate pass.
      - minor
-     - None to the limit. The plan sets ``LAGS`` within 24 to 32 to come nearest 31,000 cells, but the requirements fix the lag product array at 28 lags, so ``LAGS`` stays 28. Synthesis gives about 65,300 cells without ABC's buffers at 28 lags and 61,500 at 24, so no allowed value comes near the estimate. The count is reported in the README.
-     - Cell count in the README and ``runs/synth-2.rst``.
+     - None to the limit. The requirements plan 28 lags and accept 24 to 32, and ``LAGS`` is set to the value whose count comes nearest 31,000 cells. Synthesis gives 65,338 cells without ABC's buffers at 28 lags and 61,507 at 24, so ``LAGS`` is 24. The planned size is corrected to the measured count (62,382 with the banks' registers kept apart) in the specification, which gives the reason the estimate was about half of it.
+     - Cell count in the README, ``runs/synth-2.rst`` and ``runs/synth-3.rst``.
    * - S1
      - A broadcast restart passes the six engines in series, about 200 ns apart, so a strobe can fall between the first and the last engine and their planes stay one period apart.
      - serious

@@ -187,7 +187,7 @@ Settings take effect per plane: the steps, thresholds and settings count of a pl
 Memory organisation and frame schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Lags are split into four groups of ``G = ceil(LAGS/4)`` lags. Lag *l* is in bank ``l / G`` with local lag ``l mod G``. Cell (*l*, *r*) of a bank has local index ``c = 2 (l mod G) + r`` and its period *p* word sits at address ``32 c + p``. A bank holds ``C = 2 G`` cells, 14 for ``LAGS`` = 28.
+Lags are split into four groups of ``G = ceil(LAGS/4)`` lags. Lag *l* is in bank ``l / G`` with local lag ``l mod G``. Cell (*l*, *r*) of a bank has local index ``c = 2 (l mod G) + r`` and its period *p* word sits at address ``32 c + p``. A bank holds ``C = 2 G`` cells, 12 for ``LAGS`` = 24.
 
 Each bank has a plane 0 and a plane 1 macro. After acquisition the plane 0 macros accumulate. Every plane that closes normally hands its macros to the drain and the other macros accumulate the next plane. A restart keeps the accumulating macros. The lanes run on lane frames of 32 slots that start ``F0 = 8`` cycles after each boundary-aligned frame start, so slot 0 of lane frame *j* of a period is cycle ``boundary + 32 j + 8``:
 
@@ -216,7 +216,7 @@ The closing strobe of plane *q* is the boundary cycle *B* that ends its period 3
 
 4. **Fit** on each axis from the peak magnitude *p* and the neighbours *m-* (lower index) and *m+* (upper index). With ``D = 2 p - m- - m+``: if ``D = 0`` (all three equal, which on an edge means all zero) the offset is 0 and the flat flag of that axis is set, also on an edge; otherwise on an edge the offset is 0; otherwise the offset is ``(m+ - m-) * 128 / D`` truncated towards zero, a 9-bit signed value in units of 1/256 grid step (-128 to 128).
 
-5. **Report**. The report is complete in cycle ``T1 - 1`` and enters the sending or pending register at the edge that ends that cycle. If the result stream is idle, ``result_valid`` rises with beat 0 in cycle ``T1 = B + 32 (12 C + 2) + 16``. For ``LAGS`` = 28 that is *B* + 5,456, and with ``result_ready`` high the last beat is taken in *B* + 5,459. This is ``FIGURE report_latency_cycles 5459`` for ``LAGS`` = 28.
+5. **Report**. The report is complete in cycle ``T1 - 1`` and enters the sending or pending register at the edge that ends that cycle. If the result stream is idle, ``result_valid`` rises with beat 0 in cycle ``T1 = B + 32 (12 C + 2) + 16``. For ``LAGS`` = 24 that is *B* + 4,688, and with ``result_ready`` high the last beat is taken in *B* + 4,691. This is ``FIGURE report_latency_cycles 4691`` for ``LAGS`` = 24.
 
 Twiddle factors ``W[e] = (round(16384 cos(2 pi e / 32)), round(-16384 sin(2 pi e / 32)))``:
 

@@ -934,7 +934,7 @@ class Result:
     snapshots: dict
 
 
-def run(stimulus, lags=28, latency_override=None, lane_delay=WRITE_DELAY, drain_delay=WRITE_DELAY):
+def run(stimulus, lags=24, latency_override=None, lane_delay=WRITE_DELAY, drain_delay=WRITE_DELAY):
     control = run_control(stimulus, latency_override)
     front = front_end(stimulus, control, lags)
 

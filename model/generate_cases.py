@@ -37,7 +37,7 @@ def quantize(analog, threshold=1.0):
 
 
 class Case:
-    def __init__(self, name, length, lags=28):
+    def __init__(self, name, length, lags=24):
         self.name = name
         self.lags = lags
         self.stimulus = fm.Stimulus(length)
@@ -220,9 +220,14 @@ def full_scale(rows, value_a=4, value_b=4):
     return np.full((rows, 4), value_a), np.full((rows, 4), value_b)
 
 
-def run_length(acquire, planes, lags=28):
+def report_delay(lags=24):
+    """Cycles from a plane's closing strobe to the first report beat."""
     cells = 2 * ((lags + 3) // 4)
-    return acquire + planes * PLANE_CYCLES + 32 * (12 * cells + 2) + 16 + 200
+    return 32 * (12 * cells + 2) + 16
+
+
+def run_length(acquire, planes, lags=24):
+    return acquire + planes * PLANE_CYCLES + report_delay(lags) + 200
 
 
 # Cases
@@ -409,10 +414,11 @@ def case_backpressure():
     ready = case.stimulus.ready
 
     # low for two planes, then toggling, then low on a last beat
-    ready[first_close + 5400:third_close + 5452] = False
-    toggling = np.arange(third_close + 5452, third_close + 5465)
+    report = report_delay(case.lags)
+    ready[first_close + report - 56:third_close + report - 4] = False
+    toggling = np.arange(third_close + report - 4, third_close + report + 9)
     ready[toggling] = (toggling - toggling[0]) % 2 == 0
-    ready[third_close + 5465:third_close + 5477] = False
+    ready[third_close + report + 9:third_close + report + 21] = False
     return case
 
 

@@ -7,7 +7,7 @@
 // their enables.
 
 module bank #(
-    parameter int LAGS = 28,
+    parameter int LAGS = 24,
     parameter int BANK = 0
 ) (
     input  logic                 clk,
@@ -63,6 +63,11 @@ module bank #(
     assign drain_present = G * BANK + 32'(drain_address[8:6]) < LAGS;
 
     // Stage 0: address register
+    // The pipeline registers of stages 0 to 4 carry (* keep *). The four banks
+    // compute equal control bits (plane, twiddle, overwrite and the rest) from
+    // the same broadcast inputs, and flat synthesis would otherwise merge them
+    // into one register that drives all four channels across the die. Kept
+    // apart, each bank's registers are placed in its own channel.
     logic       lane_go;
     logic       drain_go;
     logic [1:0] read_enable;
@@ -79,7 +84,7 @@ module bank #(
     assign lane_go = lane_read && lane_present;
     assign drain_go = (drain_read && drain_present) || neighbour_read;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_enable <= '0;
             read_address <= '0;
@@ -149,7 +154,7 @@ module bank #(
     logic       first_1;
     logic [8:0] address_1;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             lane_1 <= 1'b0;
             top_1 <= 1'b0;
@@ -188,7 +193,7 @@ module bank #(
     logic        first_2;
     logic [8:0]  address_2;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_data_0 <= '0;
             read_data_1 <= '0;
@@ -231,7 +236,7 @@ module bank #(
 
     assign mux_word = plane_2 ? read_data_1 : read_data_0;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             word <= '0;
             lane_3 <= 1'b0;
@@ -309,7 +314,7 @@ module bank #(
     logic       plane_4;
     logic [8:0] address_4;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             lane_4 <= 1'b0;
             top_4 <= 1'b0;

@@ -1,7 +1,7 @@
 // Fringe search engine top level
 
 module fringe_engine #(
-    parameter int LAGS = 28
+    parameter int LAGS = 24
 ) (
     input  logic        core_clk,
     input  logic        ring_clk,

@@ -4,7 +4,7 @@
 // newest word n, so lag l of sample k reads entry 3-k+l.
 
 module lag_delay_line #(
-    parameter int LAGS = 28
+    parameter int LAGS = 24
 ) (
     input  logic                         clk,
     input  logic                         rst_n,

@@ -6,7 +6,7 @@
 // split into four lag groups, each fed by its own copies of the taps.
 
 module lag_product_array #(
-    parameter int LAGS = 28
+    parameter int LAGS = 24
 ) (
     input  logic                          clk,
     input  logic                          rst_n,

@@ -7,7 +7,7 @@
 // straight from the result registers.
 
 module peak_search #(
-    parameter int LAGS = 28
+    parameter int LAGS = 24
 ) (
     input  logic         clk,
     input  logic         rst_n,

@@ -7,7 +7,7 @@
 // until the report is done.
 
 module plane_control #(
-    parameter int LAGS = 28
+    parameter int LAGS = 24
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -6,7 +6,7 @@
 // then sent on with the aligned bit set.
 
 module ring_interface #(
-    parameter int LAGS = 28
+    parameter int LAGS = 24
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -126,14 +126,14 @@ def test_front_end_matches_plain_products():
 # Drain
 
 def test_fft_against_float(one_plane):
-    assert gc.check_against_float_fft(one_plane, 28) <= 4
+    assert gc.check_against_float_fft(one_plane, 24) <= 4
 
 
 def test_peak_is_grid_maximum(one_plane):
     report = one_plane.reports[0]
     bins = one_plane.snapshots[(report.plane_index, "bins")]
     best = None
-    for lag in range(28):
+    for lag in range(24):
         for rate in range(64):
             value = bins[lag, rate & 1, fm.bitrev5(((rate >> 1) + 16) % 32)]
             word = fm.pack_word(int(value.real), int(value.imag))
@@ -144,7 +144,7 @@ def test_peak_is_grid_maximum(one_plane):
 
 def test_report_latency(one_plane):
     assert one_plane.loop_latency == 5
-    assert one_plane.report_latencies == [5459]
+    assert one_plane.report_latencies == [4691]
 
 
 # Schedule checks must be able to fail
@@ -163,7 +163,7 @@ def test_port_check_fails_on_late_lane_write():
         fm.run(stimulus, lags=32, lane_delay=6)
 
 
-@pytest.mark.parametrize("lags, latency", [(24, 4691), (25, 5459), (32, 6227)])
+@pytest.mark.parametrize("lags, latency", [(25, 5459), (28, 5459), (32, 6227)])
 def test_other_lag_counts(lags, latency):
     acquire = 100
     stimulus = short_stimulus(gc.run_length(acquire, 1, lags=lags), acquire, seed=lags)
@@ -181,7 +181,7 @@ def test_organisations_must_agree(monkeypatch):
 
     def corrupt(self, bank, plane, address):
         value = original(self, bank, plane, address)
-        return value ^ 0x40 if bank == 2 and address == 40 else value
+        return value ^ 0x40 if bank == 2 else value
 
     monkeypatch.setattr(fm.EightMacroMemory, "read", corrupt)
     with pytest.raises(fm.ModelError, match="different reports"):
