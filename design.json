@@ -60,7 +60,7 @@
     "plusargs": [
       "+test=workload",
       "+test=settings",
-      "+test=resets",
+      "+test=resets,reset_release",
       "+test=slip_valid",
       "+test=saturation",
       "+test=edges",
@@ -69,7 +69,7 @@
       "+test=fft_overflow",
       "+test=ring_framing",
       "+test=status",
-      "+test=lag_products"
+      "+test=lag_products,product_signs"
     ]
   },
   "spec": "doc/interface.rst",

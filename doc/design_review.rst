@@ -21,7 +21,7 @@ The plan was reviewed by reading, before design work, against the requirements. 
      - A reset of one domain alone leaves the request toggle and its copy at different parities, so the core runs on defaults while the ring reads back programmed steps.
      - serious
      - Level handshake instead of a toggle, and releasing either reset forces one transfer of the held set.
-     - Bench run ``resets``: each reset alone in mid-traffic, with a sample and a ring packet in the first cycle after release.
+     - Bench run ``resets,reset_release``: each reset alone in mid-traffic, with a sample and a ring packet in the first cycle after release, and strobes in the first cycles that the engine takes after a core reset.
    * - R3
      - Plane *n* is drained after plane *n* + 1 has taken new thresholds, so it is judged and reported with the wrong set.
      - serious

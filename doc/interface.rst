@@ -460,7 +460,7 @@ Resets
 
 Each reset is asserted asynchronously and released synchronously to its own clock through a reset synchroniser, unless ``test_mode`` is 1.
 
-**Core reset alone.** Every core register returns to its reset value: the engine is in acquisition, ``station_lock``, ``station_slip`` and ``result_valid`` go to 0 at the next ``core_clk`` edge, the lag history is cleared, any report in progress or pending is lost, and the drop counter is cleared. No sample, strobe or ``result_ready`` is accepted while the reset is asserted. After release the next strobe starts plane 0, and the held set is transferred again. The ring keeps working, and reads of core status return the reset values.
+**Core reset alone.** Every core register returns to its reset value: the engine is in acquisition, ``station_lock``, ``station_slip`` and ``result_valid`` go to 0 at the next ``core_clk`` edge, the lag history is cleared, any report in progress or pending is lost, and the drop counter is cleared. No sample, strobe or ``result_ready`` is accepted while the reset is asserted. The core leaves reset at the second ``core_clk`` edge after the release: when ``core_rst_n`` is first high in cycle *r*, the inputs of cycles *r* and *r* + 1 are ignored as in reset, and cycle *r* + 2 is the first whose sample, strobe and ``result_ready`` are taken. A release that misses the synchroniser's setup time at the edge that ends cycle *r* can be taken one cycle later. After release the next strobe starts plane 0, and the held set is transferred again. A strobe in cycle *r* + 2 starts a plane with the reset values, because the transfer cannot reach the core before then. The ring keeps working, and reads of core status return the reset values.
 
 **Ring reset alone.** Every ring register, the staging registers, the held set and the framing error count return to 0. ``ring_out`` goes idle at the next ``ring_clk`` edge. After release the engine ignores ring bytes until the next header, and the zero held set is transferred to the core, where it becomes active at the next boundary. The core keeps accumulating and reporting meanwhile.
 

@@ -180,3 +180,41 @@ The simulation does not check:
 - each reset alone or in mid-traffic (the testbench's ``resets`` case covers those, in two states),
 - unknowns that the RTL hides, because an ``if`` on X takes the ``else`` branch,
 - the netlist, since only the RTL is simulated.
+
+Mutant survivors
+----------------
+
+The sign-off's mutant check left six survivors on the frozen RTL. Two of them change what is seen at the ports, and the testbench now catches them with two cases of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Case
+     - What fails
+   * - ``u_core_reset.stage1`` stuck at 1, so the core leaves reset one cycle early
+     - ``reset_release``: a core reset in mid-plane, then strobes in cycles *r* + 1 and *r* + 2, where *r* is the first cycle with ``core_rst_n`` high. The first must be ignored and the second acquires with the reset values
+     - the mutant acquires at the first strobe, so ``station_lock`` rises one cycle early and the second strobe is a fault
+   * - bit 1 of a negated product inverted in lag 19, rate 1 (``g_group[3].g_lag[1]``, ``sum_i``)
+     - ``product_signs``: station A carries station B inverted 19 samples later, so every product at lag 19 is negative. The first plane runs both rates at step 0 and the second rate 1 alone
+     - the magnitude at lag 19, rate 33 (the rate + 1 neighbour, then the peak) and the rate offset
+
+The sign-off allows twelve runs, so both cases are chained behind related ones (``+test=resets,reset_release`` and ``+test=lag_products,product_signs``). The testbench runs the cases of a list one after the other, with both resets asserted for 64 cycles between them, as at the start of a run.
+
+The other four change nothing at the ports under any input that the specification allows, that is with ``scan_enable`` and ``test_mode`` at 0. The check could not prove them within its time limit, so they remain listed as survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why the ports cannot see it
+   * - ``u_peak_search.u_drain_gate`` enable stuck at 1
+     - The gate opens at a normal plane close and shuts after ``report_done``, so every drain, including the edge that hands the report to the result stream, runs on an open clock in the design and in the mutant. Outside a drain the search, neighbour and fit commands are 0, so the extra edges shift zeros through the delay lines and recompute the tree over the bank maxima, the neighbour targets and the threshold flags from registers that no longer change. Every register that a drain reads is written earlier in the same drain: the bank maxima by the search word at address 0, the neighbour magnitudes in the neighbour frame and both fits by their start. The gate only saves power.
+   * - ``u_bank[2].u_bank.bottom_1`` without reset
+     - It loads ``bottom_0``, which the reset holds at 0. The reset synchroniser keeps the core in reset for two ``core_clk`` edges after any release, so ``bottom_1`` is 0 before ``bottom_2`` leaves reset. With ``test_mode`` at 1 a reset pulse between two edges would leave it set, but that is not functional use.
+   * - ``u_status_sync.u_snapshot_acknowledge_sync.stage2`` without reset
+     - The same holds in the ring domain. Its ``stage1`` is held at 0 by the ring reset, whose synchroniser also holds the ring domain for two ``ring_clk`` edges after a release, and the only reader, the ring side of the snapshot handshake, is in that reset too.
+   * - ``u_peak_search.u_lag_fit``: ``steps == 8`` stuck at 1 in the logic of ``offset``
+     - The offset then takes the signed quotient in every idle cycle instead of only after the eighth divider step. It already holds that value in every idle cycle: reset and ``start`` clear the quotient and the offset together, the eighth step writes exactly that value, and the quotient and its sign change only on ``start`` or while the divider is busy, when this branch is not reached.
+
+In the mutant group of the sign-off (``signoff run signoff/fringe_engine.toml --only lock,design,bench,coverage,mutants``) the two cases raise the catch from 27 to 29 of 30 over all modules. Control logic stays at 17 of 20, because its three survivors are among the four above.

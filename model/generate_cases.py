@@ -2,6 +2,7 @@
 # Writes the testbench cases in tests/cases from the reference model
 
 import argparse
+import copy
 import sys
 import time
 from pathlib import Path
@@ -18,6 +19,7 @@ ACTION_MARGIN = 300
 ACTION_SPACING = 2000
 RUN_MARGIN = 64
 BIN_STEP = 1 << 16
+RELEASE_CYCLES = 2
 CODE = {1: 0, 4: 1, -1: 2, -4: 3}
 STATUS_REGISTERS = (0x10, 0x11, 0x12, 0x13, 0x14, 0x15)
 
@@ -34,6 +36,16 @@ def encode(values):
 def quantize(analog, threshold=1.0):
     magnitude = np.where(np.abs(analog) > threshold, 4, 1)
     return np.where(analog < 0, -magnitude, magnitude)
+
+
+def engine_view(stimulus):
+    """The stimulus as the core sees it. The core reset synchroniser holds the
+    core in reset for RELEASE_CYCLES more cycles after core_rst_n rises, and
+    the model takes its reset rows as the core's own."""
+    seen = copy.deepcopy(stimulus)
+    for shift in range(1, RELEASE_CYCLES + 1):
+        seen.core_reset[shift:] |= stimulus.core_reset[:-shift]
+    return seen
 
 
 class Case:
@@ -91,14 +103,14 @@ class Case:
 
     # checks on the schedule
 
-    def check_actions(self, result):
+    def check_actions(self, result, seen):
         boundaries = set()
-        strobes = set(np.flatnonzero(self.stimulus.strobe).tolist())
+        strobes = set(np.flatnonzero(seen.strobe).tolist())
         for plane in result.control.planes:
             boundaries.add(plane.start)
-        releases = [t for t in range(1, self.stimulus.length)
-                    if (self.stimulus.core_reset[t - 1] and not self.stimulus.core_reset[t])
-                    or (self.stimulus.ring_reset[t - 1] and not self.stimulus.ring_reset[t])]
+        releases = [t for t in range(1, seen.length)
+                    if (seen.core_reset[t - 1] and not seen.core_reset[t])
+                    or (seen.ring_reset[t - 1] and not seen.ring_reset[t])]
         events = sorted([cycle for _, cycle in self.actions] + releases)
         for before, after in zip(events, events[1:]):
             if after - before < ACTION_SPACING:
@@ -114,22 +126,24 @@ class Case:
                 if clash:
                     raise CaseError(f"{self.name}: restart at {cycle} too close to strobe {clash}")
         for release in releases:
-            if not self.stimulus.core_reset[release - 1]:
+            if not seen.core_reset[release - 1]:
                 continue
             start = release - 1
-            while start > 0 and self.stimulus.core_reset[start - 1]:
+            while start > 0 and seen.core_reset[start - 1]:
                 start -= 1
 
             # An apply waits through a core reset, and its transfer follows the forced one
             waiting = [cycle for kind, cycle in self.actions if kind == "apply" and start <= cycle < release]
             if any(cycle < start + PACKET_SPACING for cycle in waiting):
                 raise CaseError(f"{self.name}: apply too soon after the core reset at {start}")
+            # No transfer can reach the core before its first cycle out of
+            # reset, so a strobe in that cycle takes the reset values
             margin = 2 * ACTION_MARGIN if waiting else ACTION_MARGIN
-            clash = [s for s in strobes if release <= s < release + margin]
+            clash = [s for s in strobes if release < s < release + margin]
             if clash:
                 raise CaseError(f"{self.name}: strobe {clash} too soon after the core reset")
-        for cycle, _ in self.stimulus.packets:
-            if self.stimulus.ring_reset[cycle:cycle + 40].any():
+        for cycle, _ in seen.packets:
+            if seen.ring_reset[cycle:cycle + 40].any():
                 raise CaseError(f"{self.name}: packet at {cycle} meets a ring reset")
 
     def alternative_cycle(self):
@@ -138,8 +152,9 @@ class Case:
     # model and files
 
     def run(self):
-        result = fm.run(self.stimulus, self.lags)
-        self.check_actions(result)
+        seen = engine_view(self.stimulus)
+        result = fm.run(seen, self.lags)
+        self.check_actions(result, seen)
         if not result.beats:
             raise CaseError(f"{self.name}: no report")
         length = result.beats[-1][0] + RUN_MARGIN
@@ -149,8 +164,8 @@ class Case:
             boundary = min(p.start for p in result.control.planes if p.start > packet_cycle)
             early = {self.alternative: boundary - 1 - packet_cycle}
             late = {self.alternative: boundary - packet_cycle}
-            result = fm.run(self.stimulus, self.lags, latency_override=early)
-            alternative = fm.run(self.stimulus, self.lags, latency_override=late)
+            result = fm.run(seen, self.lags, latency_override=early)
+            alternative = fm.run(seen, self.lags, latency_override=late)
             if [b[:2] for b in result.beats] == [b[:2] for b in alternative.beats]:
                 raise CaseError(f"{self.name}: both outcomes of the boundary apply are equal")
             length = max(result.beats[-1][0], alternative.beats[-1][0]) + RUN_MARGIN
@@ -391,7 +406,7 @@ def case_edges():
     station_a, station_b = noise_stations(generator, first_close)
     case.set_stations(0, station_a, station_b)
     case.stimulus.valid[acquire:first_close] = False
-    station_signal(case, generator, first_close, PLANE_CYCLES, 27.0, step0 + 16 * BIN_STEP)
+    station_signal(case, generator, first_close, PLANE_CYCLES, float(case.lags - 1), step0 + 16 * BIN_STEP)
     station_signal(case, generator, second_close, case.stimulus.length - second_close, 0.0,
                    step1 + 15 * BIN_STEP)
     case.strobes(acquire)
@@ -543,6 +558,49 @@ def case_lag_products():
     return case
 
 
+def case_reset_release():
+    acquire = 1500
+    core_reset = (acquire + 7000, acquire + 7040)
+    release = core_reset[1]
+    case = Case("reset_release", run_length(release + RELEASE_CYCLES, 2))
+    generator = np.random.default_rng(1111)
+    fringe = int(3.35 * BIN_STEP)
+    station_signal(case, generator, 0, case.stimulus.length, 13.3, fringe)
+    case.strobes(acquire, core_reset[0])
+    step0 = (fringe - int(2.6 * BIN_STEP)) & 0xFFFFFFFF
+    case.apply(case.write_settings(100, Settings(step0, step0 + BIN_STEP // 2, 1500, 16000)))
+
+    # core reset in mid-plane. The engine ignores the release cycle and the
+    # next, so the strobe in the second is lost and the third acquires with
+    # the reset values.
+    case.stimulus.core_reset[core_reset[0]:core_reset[1]] = True
+    case.stimulus.strobe[release + 1] = True
+    case.strobes(release + RELEASE_CYCLES)
+    return case
+
+
+def case_product_signs():
+    acquire = 1500
+    lag = 19
+    case = Case("product_signs", run_length(acquire, 2))
+    generator = np.random.default_rng(1212)
+    samples = 4 * case.stimulus.length
+
+    # station A carries station B inverted 19 samples later, with magnitudes of
+    # its own, so every product at lag 19 is negative
+    station_b = np.array([1, 4, -1, -4])[generator.integers(0, 4, samples + lag)]
+    magnitude = np.array([1, 4])[generator.integers(0, 2, samples)]
+    station_a = -np.sign(station_b[:samples]) * magnitude
+    case.set_stations(0, station_a.reshape(-1, 4), station_b[lag:].reshape(-1, 4))
+    case.strobes(acquire)
+
+    # both rates at step 0, then rate 1 alone
+    case.apply(case.write_settings(100, Settings(0, 0, 6000, 16384)))
+    case.apply(case.write_settings(acquire + 6000, Settings(0x0A3D70A4, 0, 6000, 16384),
+                                   fields=(0, 1, 2, 3)))
+    return case
+
+
 def check_against_float_fft(result, lags, tolerance=4):
     """The fixed-point transform stays within a few LSB of a float FFT scaled by 1/64,
     so no word wrapped, and the reported peak is the true maximum."""
@@ -578,6 +636,8 @@ CASES = {
     "fft_overflow": case_fft_overflow,
     "status": case_status,
     "lag_products": case_lag_products,
+    "reset_release": case_reset_release,
+    "product_signs": case_product_signs,
 }
 
 

@@ -130,8 +130,12 @@ module fringe_engine_tb;
   endfunction
 
   // Case files
+  // +test= may name several cases separated by commas. They run one after
+  // the other, each behind RESET_CYCLES rows with both resets asserted, as
+  // at the start of a run.
   task automatic load_case();
-    string path;
+    string names [$];
+    int first;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("ERROR no +test=NAME given");
@@ -143,8 +147,14 @@ module fringe_engine_tb;
       period_ns = 8.533;
     if (!$value$plusargs("ring_phase_ns=%f", ring_phase_ns))
       ring_phase_ns = RING_PHASE_NS;
-    case_folder = {case_folder, "/", test_name};
     $display("NOTE test %s from %s, core period %0.3f ns, ring phase %0.5f ns", test_name, case_folder, period_ns, ring_phase_ns);
+
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
 
     foreach (stim[i])
       stim[i] = '1;
@@ -156,49 +166,22 @@ module fringe_engine_tb;
       packets[i] = '1;
     foreach (status_changes[i])
       status_changes[i] = '1;
-    length_words = '{default: '1};
     figure_words = '{default: '1};
-
-    require_file("stim.memh");
-    require_file("beats.memh");
-    require_file("ring.memh");
-    require_file("status.memh");
-    require_file("length.memh");
-    require_file("figures.memh");
-    if (errors != 0)
-      finish_run();
-
-    $readmemh({case_folder, "/length.memh"}, length_words);
-    $readmemh({case_folder, "/figures.memh"}, figure_words);
-    $readmemh({case_folder, "/stim.memh"}, stim);
-    $readmemh({case_folder, "/beats.memh"}, beats_main);
-    $readmemh({case_folder, "/ring.memh"}, packets);
-    $readmemh({case_folder, "/status.memh"}, status_changes);
-    path = {case_folder, "/beats_alt.memh"};
-    alt_present = file_exists(path);
-    if (alt_present)
-      $readmemh(path, beats_alt);
-
-    run_length = int'(length_words[0]);
-    if (length_words[0] == '1 || length_words[1] != '1 || run_length <= 0 || run_length > MAX_CYCLES)
-      fail($sformatf("length.memh must hold one run length from 1 to %0d", MAX_CYCLES));
-    else if (stim[run_length - 1][23:21] != 3'b000 || (run_length < MAX_CYCLES && stim[run_length] != '1))
-      fail($sformatf("stim.memh does not hold exactly %0d rows of 21 bits", run_length));
-    if (figure_words[0] == '1 || figure_words[1] == '1 || figure_words[2] != '1)
-      fail("figures.memh must hold exactly two words");
-
-    beat_count[0] = 0;
-    while (beat_count[0] < MAX_BEATS && beats_main[beat_count[0]] != '1)
-      beat_count[0]++;
-    beat_count[1] = 0;
-    while (alt_present && beat_count[1] < MAX_BEATS && beats_alt[beat_count[1]] != '1)
-      beat_count[1]++;
+    run_length = 0;
+    beat_count = '{0, 0};
     packet_count = 0;
-    while (packet_count < MAX_PACKETS && packets[packet_count] != '1)
-      packet_count++;
     status_count = 0;
-    while (status_count < MAX_STATUS && status_changes[status_count] != '1)
-      status_count++;
+    alt_present = 1'b0;
+
+    foreach (names[k]) begin
+      if (k > 0)
+        separate_cases();
+      if (errors == 0)
+        load_segment(names[k]);
+      if (errors != 0)
+        finish_run();
+    end
+
     check_order();
     $display("NOTE %0d cycles, %0d beats%s, %0d ring packets, %0d status changes",
              run_length, beat_count[0], alt_present ? $sformatf(" (or %0d)", beat_count[1]) : "",
@@ -207,9 +190,98 @@ module fringe_engine_tb;
       finish_run();
   endtask
 
-  task automatic require_file(string name);
-    if (!file_exists({case_folder, "/", name}))
-      fail($sformatf("missing case file %s/%s", case_folder, name));
+  // Both resets between two chained cases. Lock and slip fall at the first
+  // edge of the reset.
+  function automatic void separate_cases();
+    if (run_length + RESET_CYCLES >= MAX_CYCLES || status_count >= MAX_STATUS) begin
+      fail("chained cases do not fit the testbench arrays");
+      return;
+    end
+    for (int t = run_length; t < run_length + RESET_CYCLES; t++)
+      stim[t] = 24'h18_0000;
+    status_changes[status_count] = {32'(run_length + 1), 2'b00};
+    status_count++;
+    run_length += RESET_CYCLES;
+  endfunction
+
+  // One case folder, appended from row run_length with its cycles moved there
+  task automatic load_segment(string name);
+    string folder;
+    string alt_path;
+    bit segment_alt;
+    int first;
+    int length;
+    int beats_from [2];
+    int packets_from;
+    int status_from;
+    logic [31:0] segment_figures [3];
+
+    folder = {case_folder, "/", name};
+    require_file(folder, "stim.memh");
+    require_file(folder, "beats.memh");
+    require_file(folder, "ring.memh");
+    require_file(folder, "status.memh");
+    require_file(folder, "length.memh");
+    require_file(folder, "figures.memh");
+    if (errors != 0)
+      return;
+
+    length_words = '{default: '1};
+    segment_figures = '{default: '1};
+    $readmemh({folder, "/length.memh"}, length_words);
+    $readmemh({folder, "/figures.memh"}, segment_figures);
+    first = run_length;
+    length = int'(length_words[0]);
+    if (length_words[0] == '1 || length_words[1] != '1 || length <= 0 || first + length > MAX_CYCLES) begin
+      fail($sformatf("%s/length.memh must hold one run length from 1 to %0d", folder, MAX_CYCLES - first));
+      return;
+    end
+    if (segment_figures[0] == '1 || segment_figures[1] == '1 || segment_figures[2] != '1)
+      fail($sformatf("%s/figures.memh must hold exactly two words", folder));
+    if (first == 0)
+      figure_words = segment_figures;
+
+    $readmemh({folder, "/stim.memh"}, stim, first);
+    if (stim[first + length - 1][23:21] != 3'b000 || (first + length < MAX_CYCLES && stim[first + length] != '1))
+      fail($sformatf("%s/stim.memh does not hold exactly %0d rows of 21 bits", folder, length));
+    run_length = first + length;
+
+    // Another case's beats stand in both lists, so that each list is one legal outcome
+    alt_path = {folder, "/beats_alt.memh"};
+    segment_alt = file_exists(alt_path);
+    if (segment_alt && alt_present)
+      fail("only one of the chained cases may have beats_alt.memh");
+    alt_present |= segment_alt;
+    beats_from = beat_count;
+    $readmemh({folder, "/beats.memh"}, beats_main, beats_from[0]);
+    $readmemh(segment_alt ? alt_path : {folder, "/beats.memh"}, beats_alt, beats_from[1]);
+    while (beat_count[0] < MAX_BEATS && beats_main[beat_count[0]] != '1) begin
+      beats_main[beat_count[0]][95:64] += 32'(first);
+      beat_count[0]++;
+    end
+    while (beat_count[1] < MAX_BEATS && beats_alt[beat_count[1]] != '1) begin
+      beats_alt[beat_count[1]][95:64] += 32'(first);
+      beat_count[1]++;
+    end
+
+    packets_from = packet_count;
+    $readmemh({folder, "/ring.memh"}, packets, packets_from);
+    while (packet_count < MAX_PACKETS && packets[packet_count] != '1) begin
+      packets[packet_count][71:40] += 32'(first);
+      packet_count++;
+    end
+
+    status_from = status_count;
+    $readmemh({folder, "/status.memh"}, status_changes, status_from);
+    while (status_count < MAX_STATUS && status_changes[status_count] != '1) begin
+      status_changes[status_count][33:2] += 32'(first);
+      status_count++;
+    end
+  endtask
+
+  task automatic require_file(string folder, string name);
+    if (!file_exists({folder, "/", name}))
+      fail($sformatf("missing case file %s/%s", folder, name));
   endtask
 
   function automatic void check_order();
