@@ -34,14 +34,21 @@ Samples enter on the west edge and reports leave on the east edge.
    * - ``reset_sync``, ``sync_cell``, ``clock_gate``
      - Wrappers for the reset synchronisers, two-flop synchronisers and the kit's clock gate
 
-Each cycle carries four samples per station. For every lag and rate the product array sums the four products of the word, adds the sum into a pre-accumulator, and copies the pre-accumulator to a hold register every 32 words. In the next frame the bank's lane reads each cell's word for the current period, adds the hold value with saturation and writes it back five cycles after the read. A plane is 32 periods of 512 cycles. When a plane closes its macros drain: the FFT engines transform each cell's 32 period words in place, the peak search reads every magnitude, the fit interpolates, and the report leaves about 5,460 cycles after the closing strobe, well within the 16,384 allowed.
+Each cycle carries four samples per station. For every lag and rate the product array sums the four products of the word, adds the sum into a pre-accumulator, and copies the pre-accumulator to a hold register every 32 words. In the next frame the bank's lane reads each cell's word for the current period, adds the hold value with saturation and writes it back five cycles after the read. A plane is 32 periods of 512 cycles. When a plane closes its macros drain: the FFT engines transform each cell's 32 period words in place, the peak search reads every magnitude, the fit interpolates, and the report leaves 4,691 cycles after the closing strobe at 24 lags, well within the 16,384 allowed.
+
+Size
+----
+
+``LAGS`` is 24. The requirements plan 28 lags and accept 24 to 32, and the value is chosen once from the first synthesis to bring the cell count nearest the estimate of 31,000 cells, counted without the buffers that ABC leaves. Synthesis counted 65,338 cells at 28 lags and 61,507 at 24 (runs synth-1 and synth-2), so 24 is the value. With each bank's pipeline registers kept apart, the count at 24 lags is 62,382 (run synth-3).
+
+The estimate was about half of what this microarchitecture needs. It left out most of the four FFT datapaths with their twiddle multipliers, the read and write registers of the eight macros, and full scan, which makes every one of the 7,700 flops a mux-D scan flop. The planned size is therefore the measured count at 24 lags, about 62,000 cells and 0.93 mm2 of standard cells. The design is neither padded nor cut to meet the first figure.
 
 Memories
 --------
 
-The former design held both planes of a bank in one two-port 1024x32 macro, which the current memory release withdraws. Each bank now has two 512x32 macros, one per plane, and the plane travels with every operation to select the macro on the address side and the read register on the data side. The schedule of the four-bank design is kept exactly, so every latency is the same. A bank holds ``C = 2 ceil(LAGS/4)`` cells of 32 words, 448 words at 28 lags and 512 at 32.
+The former design held both planes of a bank in one two-port 1024x32 macro, which the current memory release withdraws. Each bank now has two 512x32 macros, one per plane, and the plane travels with every operation to select the macro on the address side and the read register on the data side. The schedule of the four-bank design is kept exactly, so every latency is the same. A bank holds ``C = 2 ceil(LAGS/4)`` cells of 32 words, 384 words at the 24 lags built, 448 at 28 and 512 at 32.
 
-The schedule in numbers, for ``LAGS`` = 28:
+The schedule in numbers, for ``LAGS`` = 24:
 
 .. list-table::
    :header-rows: 1
@@ -50,23 +57,23 @@ The schedule in numbers, for ``LAGS`` = 28:
      - Value
      - From
    * - Lane accesses per frame
-     - 14 reads, 14 writes
+     - 12 reads, 12 writes
      - one per cell of the bank
    * - FFT per cell
      - 80 butterflies in 10 frames
      - 5 stages x 16 butterflies, 8 per frame of 16 drain slots
    * - FFT per plane
-     - 140 frames
-     - 14 cells
+     - 120 frames
+     - 12 cells
    * - Peak search
-     - 28 frames
-     - 448 words at 16 a frame
+     - 24 frames
+     - 384 words at 16 a frame
    * - Neighbours and fit
      - 1 frame, then 40 cycles
      - four reads, divider of 9 steps per axis
    * - Report latency
-     - 5,459 cycles
-     - B + 32 x 170 + 16 + 3
+     - 4,691 cycles
+     - B + 32 x 146 + 16 + 3
 
 Clocks, resets and modes
 ------------------------
@@ -104,7 +111,7 @@ Timing budgets
 Floorplan
 ---------
 
-The outline is a rectangle 1.5 wide to 1 tall at 52% starting utilisation, counting standard cells and macros over the core. The plan assumed about 0.5 mm2 of cells, which gave a core near 2,240 x 1,490 um. Synthesis gives 979,571 um2 of cells without ABC's buffers, so with the 1,205,201 um2 of macros the core needs 4.20 mm2. It is drawn at 2,510.40 x 1,674.54 um (5,230 sites by 443 rows), with margins of 10.08 and 11.34 um, so the die is 2,530.56 x 1,697.22 um. Scan flops, repair buffers and tie cells bring the placed utilisation to about 57%.
+The outline is a rectangle 1.5 wide to 1 tall at 52% starting utilisation, counting standard cells and macros over the core. The plan assumed about 0.5 mm2 of cells, which gave a core near 2,240 x 1,490 um. Synthesis at 24 lags gives 925,197 um2 of cells without ABC's buffers (run synth-3), so with the 1,205,201 um2 of macros the core needs 4.10 mm2. It is drawn at 2,479.20 x 1,651.86 um (5,165 sites by 437 rows), with margins of 10.08 and 11.34 um, so the die is 2,499.36 x 1,674.54 um. The outline was first fixed at 2,510.40 x 1,674.54 um (die 2,530.56 x 1,697.22 um) from the 28-lag synthesis, and was drawn again when ``LAGS`` moved to 24.
 
 The eight macros (685.49 x 219.77 um, pins on one long edge, Metal1 to Metal4 blocked) fill the east 1,410 um as a 2 x 2 array of bank sandwiches. In each bank the plane 0 macro (R0, pins down) sits above the plane 1 macro (MX, pins up), so both face one horizontal channel of about 180 um that holds the bank's read registers, lane, FFT engine and write registers. Bit *i* of both planes lines up, so the plane select is short. Banks 0 and 2 form the west column and banks 1 and 3 the east column, with channels in line, so the east column's lanes are fed through the west column's channel. The channel between the bank rows holds the peak search, fit and result stream and reaches the east edge, where the result pins sit at mid height.
 
@@ -118,6 +125,6 @@ The grid uses Metal1 rails, Metal5 horizontal stripes and TopMetal1 vertical str
 Clock tree and scan
 -------------------
 
-The clock tree holds the Liberty fanout limit of 8, with leaf clusters of at most eight sinks within 60 um and trunk buffers every 100 um. The tree builder gives the sixteen macro clock pins a tree of their own and balances it coarsely, which left them up to 0.5 ns later than the registers that capture their read data. After the tree is built, each macro's two clock pins are therefore moved onto the register tree, two or three levels above the leaf buffer of its earliest read register, where they arrive 0.02 to 0.13 ns before every read register at both corners. The port budgets count from the registers' mean clock arrival, so the constraints are read again once the tree exists, and timing is then repaired.
+The clock tree holds the Liberty fanout limit of 8, with leaf clusters of at most eight sinks within 60 um and trunk buffers every 100 um. The tree builder gives the sixteen macro clock pins a tree of their own and balances it coarsely, which left them up to 0.5 ns later than the registers that capture their read data. After the tree is built, each macro's two clock pins are therefore moved onto the register tree, two or three levels above the leaf buffer of its earliest read register, where they arrive 0.02 to 0.13 ns before every read register at both corners. The tree builder also balances the branch behind each clock gate apart from the trunk, and the drain clocks of the banks, the peak search's drain clock and the result slots' clocks arrived 0.12 to 0.29 ns before the trunk at the slow corner. Buffers therefore go in ahead of each gate's clock input until the mean arrival of its flops is within half a buffer of the trunk's mean, one to three buffers a gate (run cts-4). The port budgets count from the registers' mean clock arrival, so the constraints are read again once the tree exists, and timing is then repaired.
 
-Every flop becomes a mux-D scan flop (``sg13g2_sdfrbp_1``). After global placement each domain's flops are ordered along a snake through 40 um strips of the core, and the core snake is cut into eight chains of 973 or 974 flops; the ring chain holds the 335 ring_clk flops. No chain crosses a domain, and a chain that would end on a synchroniser's first stage ends one flop earlier. The stitcher writes the chain order beside the placed database, and the scan shift simulation reads it. Chains have no lockup latches, because each stays in one domain, and hold on the shift paths is repaired at the functional period since the flow's constraints leave ``scan_enable`` free.
+Every flop becomes a mux-D scan flop (``sg13g2_sdfrbp_1``). After global placement each domain's flops are ordered along a snake through 40 um strips of the core, and the core snake is cut into eight chains of 915 or 916 flops; the ring chain holds the 337 ring_clk flops. Global placement buffers the ports before the chains exist, so the stitcher puts a buffer of its own at each scan input and output pin. No chain crosses a domain, and a chain that would end on a synchroniser's first stage ends one flop earlier. The stitcher writes the chain order beside the placed database, and the scan shift simulation reads it. Chains have no lockup latches, because each stays in one domain, and hold on the shift paths is repaired at the functional period since the flow's constraints leave ``scan_enable`` free.

@@ -4,8 +4,9 @@
 # a session of its own: extraction (eco_extract.tcl), because it drops the
 # router's patches from the database in memory, and each round of repair and
 # routing (eco_round.tcl), because a second round in one session stops in the
-# incremental global route. Rounds repeat until setup and hold are met on the
-# extracted parasitics, three at most. Antenna repair (eco_antenna.tcl) then
+# incremental global route. A first round repairs slew and capacitance, then
+# timing rounds repeat until setup and hold are met on the extracted
+# parasitics, three at most. Antenna repair (eco_antenna.tcl) then
 # routes the nets that break the rule again, and its database becomes
 # 5_route.odb for the final stage.
 
@@ -30,6 +31,17 @@ set results $::env(RESULTS_DIR)
 file copy -force $results/5_3_fillcell.odb $results/5_4_eco_0.odb
 file copy -force $results/5_1_grt.sdc $results/5_4_eco_0.sdc
 set stem 5_4_eco_0
+
+# Slew and capacitance first, in a round of its own, since a stop there
+# leaves the timing rounds to go on from the routed database
+lassign [::eco_slack $stem] setup hold
+if {[catch {::eco_session eco_round.tcl [list ECO_INPUT $stem.odb ECO_SPEF $results/$stem.spef \
+              ECO_OUTPUT 5_4_eco_design ECO_MODE design]} message]} {
+  puts "eco: the design round stopped, $stem stands: [lindex [split $message \n] end]"
+} else {
+  set stem 5_4_eco_design
+}
+
 set rounds 3
 for {set round 1} {1} {incr round} {
   lassign [::eco_slack $stem] setup hold
@@ -39,7 +51,7 @@ for {set round 1} {1} {incr round} {
   }
   # A round that stops leaves the database of the round before it
   if {[catch {::eco_session eco_round.tcl [list ECO_INPUT $stem.odb ECO_SPEF $results/$stem.spef \
-                ECO_OUTPUT 5_4_eco_$round]} message]} {
+                ECO_OUTPUT 5_4_eco_$round ECO_MODE timing]} message]} {
     puts "eco: round $round stopped, $stem stands: [lindex [split $message \n] end]"
     break
   }

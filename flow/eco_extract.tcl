@@ -16,7 +16,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
 write_spef $::env(ECO_SPEF).max
-adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+# adjust_rc scales the extracted values, not the last adjusted ones
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
 write_spef $::env(ECO_SPEF).min
 read_spef -corner slow $::env(ECO_SPEF).max
 read_spef -corner fast $::env(ECO_SPEF).min

@@ -25,11 +25,16 @@ foreach inst [$block getInsts] {
 # Repair with the router's tracks reserved for the existing wires
 remove_fillers
 global_route -start_incremental
-# Moves that make new nets build their trees from the global routes, which
-# stopped with RSZ-0074 on the routed database, so setup is repaired by
-# sizing and pin swaps only. Hold buffers are still inserted.
-set ::env(SETUP_MOVE_SEQUENCE) "sizeup,swap"
-repair_timing_helper
+if {$::env(ECO_MODE) eq "design"} {
+  # Slew and capacitance against the extracted wires, with the flow's margins
+  repair_design_helper
+} else {
+  # Moves that make new nets build their trees from the global routes, which
+  # stopped with RSZ-0074 on the routed database, so setup is repaired by
+  # sizing and pin swaps only. Hold buffers are still inserted.
+  set ::env(SETUP_MOVE_SEQUENCE) "sizeup,swap"
+  repair_timing_helper
+}
 detailed_placement
 
 # Nets of added, resized or moved cells lose their wires and are routed again

@@ -5,18 +5,11 @@ FLOW_BUILD ?= $(FRINGE_ROOT)/build/flow
 FLOW_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/fringe_engine/base
 PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
 FLOW_THREADS ?= 8
-LAGS ?= 28
+LAGS ?= 24
 
-# Sources: the RTL's file list once it exists, else the placeholder top
+# Sources from the RTL's file list
 RTL_LIST := $(FRINGE_ROOT)/rtl/files.f
-ifeq ($(FRINGE_STUB),)
-RTL_LIST_FOUND := $(wildcard $(RTL_LIST))
-endif
-ifneq ($(RTL_LIST_FOUND),)
 RTL_FILES := $(addprefix $(FRINGE_ROOT)/,$(shell grep -v -e '^\s*//' -e '^\s*[-+]' -e '^\s*$$' $(RTL_LIST)))
-else
-RTL_FILES := $(FRINGE_ROOT)/build/flow/stub/fringe_engine.sv
-endif
 
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FRINGE_ROOT)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
@@ -38,7 +31,7 @@ FLOW_VALUES := LAGS=$(LAGS) $(if $(CORE_WIDTH),CORE_WIDTH=$(CORE_WIDTH)) $(if $(
 
 export FRINGE_ROOT
 
-.PHONY: memories synth floorplan place cts grt route eco finish clock-report picture scan-shift-placed gate check-floorplan check-withdrawn flow-gate
+.PHONY: memories synth floorplan place cts grt route eco finish clock-report picture picture-units scan-shift-placed gate check-floorplan check-withdrawn check-bank-registers flow-gate
 
 memories:
 	python3 $(FRINGE_ROOT)/flow/memory_list.py --output $(FLOW_BUILD)/memories.mk
@@ -82,6 +75,9 @@ gate: place
 check-floorplan: place
 	python3 $(FRINGE_ROOT)/scripts/check_floorplan.py --odb $(PLACED_ODB) --config $(FRINGE_ROOT)/flow/config.mk $(SCAN_STATE)
 
+check-bank-registers: synth
+	python3 $(FRINGE_ROOT)/scripts/check_bank_registers.py $(FLOW_RESULTS)/1_2_yosys.v
+
 check-withdrawn: place
 	python3 $(FRINGE_ROOT)/scripts/check_withdrawn.py $(FLOW_BUILD) $(FRINGE_ROOT)/flow/config.mk
 
@@ -113,6 +109,16 @@ picture:
 	  PICTURE_LEFS="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef" \
 	  klayout -zz -r $(FRINGE_ROOT)/flow/picture.py
 
+# The same layout without fill, cells coloured by unit
+UNITS_PNG ?= $(FRINGE_ROOT)/build/$(PICTURE_STAGE)_units.png
+
+picture-units:
+	PICTURE_ODB=$(FLOW_RESULTS)/$(PICTURE_STAGE).odb PICTURE_DEF=$(FLOW_BUILD)/picture.def \
+	  openroad -no_splash -exit $(FRINGE_ROOT)/flow/write_def.tcl
+	PICTURE_DEF=$(FLOW_BUILD)/picture.def PICTURE_PNG=$(UNITS_PNG) \
+	  PICTURE_LEFS="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef" \
+	  klayout -zz -r $(FRINGE_ROOT)/flow/unit_picture.py
+
 # Scan shift through the chains of the placed netlist, and its bad copies
 PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
 
@@ -120,3 +126,6 @@ scan-shift-placed: place
 	ODB=$(PLACED_ODB) NETLIST=$(PLACED_NETLIST) openroad -no_splash -exit $(FRINGE_ROOT)/flow/write_netlist.tcl
 	CHAIN=core2 OTHER=core5 SCAN_SHIFT_BUILD=$(FRINGE_ROOT)/build/test_scan_shift \
 	  sh $(FRINGE_ROOT)/tests/test_scan_shift.sh $(PLACED_NETLIST) $(FLOW_RESULTS)/3_scan_chains.txt
+
+# Hand-off views
+include $(FRINGE_ROOT)/flow/views.mk

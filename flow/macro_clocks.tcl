@@ -7,42 +7,17 @@
 # register, and further up the tree until they arrive no later than every
 # read register. The macro tree's buffers left without a load are removed.
 
-# Arrivals are compared within one corner, because with several loaded the
-# earliest arrival is the fast corner's and the latest the slow corner's.
-proc ::macro_clock_arrival {pin side corner} {
-  set vertex [lindex [$pin vertices] 0]
-  set found ""
-  set paths [$vertex path_iterator rise $side]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp {^\S+ (\S+) } [$path tag] -> path_corner] || $path_corner ne $corner} continue
-    set time [$path arrival]
-    if {$found eq "" || ($side eq "max" ? $time > $found : $time < $found)} {
-      set found $time
-    }
-  }
-  $paths finish
-  return $found
-}
+source [file join $::env(FRINGE_ROOT) flow clock_arrival.tcl]
 
 proc ::macro_clock_earliest {pins side corner} {
   set found ""
   foreach pin $pins {
-    set time [::macro_clock_arrival $pin $side $corner]
+    set time [::clock_arrival $pin $side $corner]
     if {$time ne "" && ($found eq "" || ($side eq "max" ? $time > $found : $time < $found))} {
       set found $time
     }
   }
   return $found
-}
-
-proc ::macro_clock_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
 }
 
 set block [ord::get_db_block]
@@ -69,7 +44,7 @@ foreach inst [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
     if {[string match RM_IHPSG13_* [get_property $register ref_name]]} continue
     foreach pin [get_pins -of_objects $register -filter "direction == input && is_clock"] {
       lappend reader_pins $pin
-      set time [::macro_clock_arrival $pin min [lindex $corners 0]]
+      set time [::clock_arrival $pin min [lindex $corners 0]]
       if {$time ne "" && ($earliest eq "" || $time < [lindex $earliest 0])} {
         set earliest [list $time $register]
       }
@@ -83,7 +58,7 @@ foreach inst [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
   set net [[$reader findITerm CLK] getNet]
   set macro [sta::sta_to_db_inst $inst]
   for {set level 1} {$level <= 4} {incr level} {
-    set driver [::macro_clock_driver $net]
+    set driver [::clock_driver $net]
     if {$driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
       error "macro_clocks: no buffer above [$net getName] for $name"
     }

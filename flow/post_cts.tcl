@@ -7,6 +7,7 @@ source $::env(FRINGE_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source [file join $::env(FRINGE_ROOT) flow gate_clocks.tcl]
 source [file join $::env(FRINGE_ROOT) flow macro_clocks.tcl]
 estimate_parasitics -placement
 

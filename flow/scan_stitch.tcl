@@ -159,6 +159,48 @@ foreach chain $chains {
   $port connect $previous
 }
 
+# Port buffers on every chain input and output
+# The ports were buffered by global placement before the chains existed, so
+# each chain port gets its own buffer here, placed at the pin and legalised
+# with the rest of the cells.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
+set core [$block getCoreArea]
+proc ::scan_port_buffer {block master port name core} {
+  set inst [odb::dbInst_create $block $master $name]
+  set box [$port getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$box yMin]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+set buffered 0
+foreach chain $chains {
+  lassign $chain name input output clock members
+
+  set port [::scan_port_net $input]
+  set inner [odb::dbNet_create $block "scan_chain_${name}_in"]
+  set buffer [::scan_port_buffer $block $buffer_master $port "scan_chain_${name}_input" $core]
+  [$buffer findITerm A] connect [$port getNet]
+  [$buffer findITerm X] connect $inner
+  [[lindex $members 0] findITerm SCD] disconnect
+  [[lindex $members 0] findITerm SCD] connect $inner
+
+  set port [::scan_port_net $output]
+  set outer [$port getNet]
+  set last [::scan_output_net [lindex $members end]]
+  if {$outer eq $last} {
+    $port disconnect
+    set outer [odb::dbNet_create $block "scan_chain_${name}_out"]
+    $port connect $outer
+  }
+  set buffer [::scan_port_buffer $block $buffer_master $port "scan_chain_${name}_output" $core]
+  [$buffer findITerm A] connect $last
+  [$buffer findITerm X] connect $outer
+  incr buffered 2
+}
+puts "scan_stitch: $buffered port buffers"
+
 # Tie cells and nets left without a load
 set removed 0
 foreach net [lsort -unique $orphans] {

@@ -46,6 +46,7 @@ step signoff_function signoff run signoff/fringe_engine.toml --only lock,design,
 # Model and memory list
 step pytest python3 -m pytest -q tests
 step test_withdrawn sh tests/test_withdrawn.sh
+step test_bank_registers sh tests/test_bank_registers.sh
 step reset_xcheck sh tests/test_reset_xcheck.sh
 
 # Flow through placement, then what holds the placed design
@@ -54,6 +55,7 @@ step signoff_early make early
 step test_floorplan sh tests/test_floorplan.sh
 step test_gate sh tests/test_gate.sh
 step withdrawn_in_build make check-withdrawn
+step bank_registers make check-bank-registers
 step scan_shift make scan-shift-placed
 step floorplan make check-floorplan
 step flow_gate make gate

@@ -30,12 +30,14 @@ fi
 # The sign-off command over every group, both modes and all corners
 run signoff signoff run signoff/fringe_engine.toml -j "$threads" --record --out build/signoff/fringe_engine
 
-# Own checks: scan shift, four-state reset, clock trees, floorplan and scan targets
+# Own checks: scan shift, four-state reset, clock trees, floorplan and scan
+# targets, bank registers
 run scan_shift python3 scripts/scan_shift.py --netlist build/signoff/fringe_engine/layout/final.v \
     --chains "$results/3_scan_chains.txt"
 run reset_xcheck python3 scripts/reset_xcheck.py
 run clock_trees make clock-report
 run floorplan make check-floorplan
+run bank_registers make check-bank-registers
 
-echo "signoff.sh: $failed of 5 steps failed"
+echo "signoff.sh: $failed of 6 steps failed"
 [ "$failed" -eq 0 ]

@@ -91,13 +91,13 @@ reason = "each reset is asserted asynchronously and released through its reset_s
 # Outline fixed at RTL freeze: 1.5 to 1 at 52% of the synthesized area
 [[goal]]
 figure = "die_area_um2"
-min = 4294000
-max = 4296000
+min = 4184000
+max = 4186500
 
 [[goal]]
 figure = "core_area_um2"
-min = 4203000
-max = 4204500
+min = 4094000
+max = 4096500
 
 [[crossing]]
 scheme = "reset"

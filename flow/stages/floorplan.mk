@@ -1,9 +1,9 @@
 # Floorplan
 
 # The outline is 1.5 wide to 1 tall at 52% of the synthesized area
-# (979,571 um2 of cells without ABC's buffers and 1,205,201 um2 of macros).
-CORE_WIDTH ?= 2510.40
-CORE_HEIGHT ?= 1674.54
+# (925,197 um2 of cells without ABC's buffers and 1,205,201 um2 of macros).
+CORE_WIDTH ?= 2479.20
+CORE_HEIGHT ?= 1651.86
 # The margins are whole sites across and whole rows up, or the core snaps.
 CORE_MARGIN_X = 10.08
 CORE_MARGIN_Y = 11.34
