@@ -1,0 +1,279 @@
+Integration notes
+=================
+
+The array calibration processor carries six fringe search engines, one per baseline of the four-antenna array. All six are copies of one hard block, ``fringe_engine``, hardened flat on IHP SG13G2 with its own power grid, clock trees and scan chains, so they share one GDS, one abstract and one set of timing models. Samples come in on the west edge from the delay-model formatter, reports leave on the east edge towards the solution block, and the register ring, clocks, resets and scan sit on the north edge. The specification (*Fringe search engine*) describes the inside of the block, and *Interface and behaviour* gives the behaviour at its ports. Figures measured on a layout are given in tables, or in a sentence of their own, with the run that measured them. The runs named here (signoff-1 and signoff-2) measured the earlier layout at 28 lags, whose die was 2,530.56 x 1,697.22 um.
+
+Abstract
+--------
+
+The outline is a rectangle of 1.5 to 1, drawn from the synthesized area of run synth-3 (*Fringe search engine*, Floorplan). The die is 2,499.36 x 1,674.54 um and the core 2,479.20 x 1,651.86 um, so the margin without cells is 10.08 um on the east and west edges and 11.34 um on the north and south edges. The eight macros fill the east part of the core. Signal pins sit on the die edge, and the LEF abstract gives the exact position of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Position
+   * - West
+     - 20: ``station_sample[15:0]``, ``station_valid``, ``station_strobe``, ``station_lock``, ``station_slip``
+     - Metal3
+     - within 60 um of the core's mid-height
+   * - East
+     - 66: ``result_data[63:0]``, ``result_valid``, ``result_ready``, in order
+     - Metal3
+     - in the channel between the two rows of banks, near mid-height
+   * - North
+     - 40: both clocks and resets, ``ring_in[7:0]``, ``ring_out[7:0]``, and the scan ports
+     - Metal2
+     - over the west part only, between 20 um from the core's west edge and 20 um short of the west macro column
+   * - South
+     - none
+     -
+     -
+   * - Whole width
+     - ``VDD``, ``VSS``
+     - TopMetal1
+     - vertical stripes over the full height (see Power)
+
+The block can be placed in four orientations. Each keeps the pins on layers that run across their edge and the TopMetal1 stripes vertical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - Station interface
+     - Result stream
+     - Ring, clocks and scan
+     - Data flow
+   * - R0 (N)
+     - west
+     - east
+     - north
+     - west to east
+   * - MX (FS)
+     - west
+     - east
+     - south
+     - west to east
+   * - MY (FN)
+     - east
+     - west
+     - north
+     - east to west
+   * - R180 (S)
+     - east
+     - west
+     - south
+     - east to west
+
+Rotations by 90 degrees are not allowed. They would turn the block's TopMetal1 supply pins parallel to TopMetal2, whose straps run horizontally, and would leave the signal pins on layers that run along their edge. As an example, a row of engines in R0 with a row in MX above it puts the north pins of both rows on one shared channel, which keeps the ring hops short.
+
+Power
+-----
+
+The block's grid has Metal1 rails, Metal5 straps over the macros and vertical TopMetal1 stripes that carry the supply into the block. The TopMetal1 stripes are the block's supply pins. They are 3.0 um wide and alternate between ``VSS`` and ``VDD`` every 25.2 um, so each net has a stripe every 50.4 um. The first ``VSS`` stripe is centred 12.6 um from the core's west edge, the first ``VDD`` stripe 25.2 um further east, and every stripe runs from the south to the north die edge. The chip's grid lands on them from TopMetal2, which runs horizontally over the block, and every crossing of a chip strap with a stripe of its net can take a via.
+
+The static drop of the block was measured with the supply held at its TopMetal1 pins, at the typical corner, with the activity of the bench's workload run. The limit is 3% of 1.20 V (36 mV) on each rail, and the drops of the block and of the chip's grid up to the block's pins add, so the chip's grid has what the block leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block drop
+     - Left for the chip's grid
+     - Run
+   * - ``VDD``
+     - 1.02 mV (0.08%)
+     - 34.98 mV (2.92%)
+     - signoff-1
+   * - ``VSS``
+     - 0.88 mV (0.07%)
+     - 35.12 mV (2.93%)
+     - signoff-1
+   * - Power of one engine, typical corner, bench workload
+     - 99.9 mW, of it 6.8 mW in the macros
+     -
+     - signoff-1
+
+Six engines draw about 0.6 W at the typical corner on that workload (six times the figure of signoff-1).
+
+Clocks
+------
+
+``core_clk`` (117.19 MHz, 8.533 ns) and ``ring_clk`` (25 MHz, 40 ns) are asynchronous to each other, and every crossing between them is inside the block. Each has its own tree inside the block. The insertion delay runs from the clock pin to the flops' clock pins, and was measured by the clock report on sign-off's extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion min / mean / max (ns)
+     - Skew (ns)
+     - Run
+   * - ``core_clk``
+     - slow (1.08 V, 125 C)
+     - 1.900 / 2.459 / 3.035
+     - 1.135
+     - signoff-1
+   * - ``ring_clk``
+     - slow (1.08 V, 125 C)
+     - 0.794 / 1.100 / 1.307
+     - 0.513
+     - signoff-1
+   * - ``core_clk``
+     - fast (1.32 V, -40 C)
+     - 0.868 / 1.093 / 1.392
+     - 0.524
+     - signoff-1
+   * - ``ring_clk``
+     - fast (1.32 V, -40 C)
+     - 0.342 / 0.527 / 0.673
+     - 0.331
+     - signoff-1
+
+The typical corner was not reported. The block's port budgets count from the mean arrival of the clock at its flops, not from the clock pin. The chip must therefore balance the clock at each engine's pin plus the engine's mean insertion against the clock at the neighbours' registers: the formatter for ``station_*``, the solution block for ``result_*``, and the adjacent engines and the ring controller for ``ring_*``. The Liberty views carry the insertion delay in their clock arcs, so the chip's timing with those views sees it without further setup.
+
+Port budgets
+------------
+
+Each budget below is the share of the period that the block leaves outside, for the neighbour's logic and the wire, counted from the block's mean clock arrival. The block uses the rest, less the clock's setup uncertainty (0.26 ns on ``core_clk`` and 1.2 ns on ``ring_clk``). Minimum delays are 0 ns outside on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Outside, in and out
+     - Inside
+   * - Station interface
+     - ``station_*``
+     - ``core_clk``
+     - 5.55 ns (65%)
+     - 2.72 ns
+   * - Result stream
+     - ``result_*``
+     - ``core_clk``
+     - 3.84 ns
+     - 4.43 ns
+   * - Register ring
+     - ``ring_in``, ``ring_out``
+     - ``ring_clk``
+     - 16 ns
+     - 22.8 ns
+   * - Core scan
+     - ``scan_in``, ``scan_out``, ``scan_enable``, ``test_mode``
+     - ``core_clk``
+     - 40% of the period: 3.41 ns in function, 20 ns in shift
+     - the rest
+   * - Ring scan
+     - ``scan_ring_in``, ``scan_ring_out``
+     - ``ring_clk``
+     - 40% of the period: 16 ns in function, 20 ns in shift
+     - the rest
+
+The station interface leaves the formatter most of the period because its alignment logic sits on the far side of the die. The station inputs are captured by pin registers, and every output is driven by a register. The block was timed with an ``sg13g2_buf_4`` driving each input and 20 fF on each output, so a longer chip wire needs a buffer near the pin.
+
+Register ring
+-------------
+
+The ring is a daisy chain through the six engines on ``ring_clk``. The ring controller drives ``ring_in[7:0]`` of the first engine, each engine's ``ring_out[7:0]`` drives ``ring_in[7:0]`` of the next, and ``ring_out[7:0]`` of the sixth returns to the controller. Each engine forwards every byte one ``ring_clk`` cycle after it arrives, so a byte passes the chain in six cycles.
+
+An engine's address is its place in the chain. Counting the first engine after the controller as 0, a packet with hop count *k* (0 to 5) is served by engine *k*, since every engine that receives a hop count above 0 decreases it and passes the packet on. The served packet comes back to the controller with the served bit set, and a packet whose hop count exceeds the chain comes back unserved. The chip team must therefore fix which baseline sits at which place in the chain and tell the controller's software. A read of register 0x16 (``LAGS``) at each hop count is a quick check that all six places answer.
+
+Each hop is an ordinary ``ring_clk`` path from one engine's ``ring_out`` register to the next engine's registers. Of the 40 ns period, 1.2 ns goes to uncertainty, and if each engine keeps within the 16 ns port budget that its neighbour assumes, 40 - 16 - 16 - 1.2 = 6.8 ns remain for the wire between two engines. The block's own constraints only bound each side at 22.8 ns, so the chip must time every hop with the Liberty views. Hold on a hop is the chip's to check as well. The blocks were closed with 0 ns outside, so the ``ring_clk`` skew between two adjacent engines must stay below the hop's own minimum delay.
+
+A broadcast packet is acted on by every engine, and a broadcast restart must start the new plane at the same strobe in all six (*Interface and behaviour*, Restart). The first engine to receive it holds it until its core sees the next strobe, and forwards a harmless broadcast read in its place meanwhile. It then sends the packet with the aligned bit set and requests its own restart, and every later engine forwards the aligned packet at once and requests its restart. The sixth engine has the check byte nine ``ring_clk`` cycles (360 ns) after the first sends the header, well inside the 4.37 us between strobes, so all six restart at the following boundary strobe. This works only if the six engines receive ``station_strobe`` in the same ``core_clk`` cycle, so the chip must deliver the strobes aligned. Note that the ring carries no other traffic while the first engine holds a restart, so a broadcast restart sent while the station strobes are stopped blocks the ring until that engine's ring is reset.
+
+Scan
+----
+
+Every flop is a mux-D scan flop. Each engine has eight ``core_clk`` chains from ``scan_in[i]`` to ``scan_out[i]`` and one ``ring_clk`` chain from ``scan_ring_in`` to ``scan_ring_out``. No chain crosses a clock domain, and the chains have no lockup latches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain
+     - One load at 20 MHz
+     - Run
+   * - ``scan_in[i]`` to ``scan_out[i]``, i = 0 to 7
+     - ``core_clk``
+     - 973 or 974 (7,788 in all)
+     - 48.7 us
+     - signoff-1
+   * - ``scan_ring_in`` to ``scan_ring_out``
+     - ``ring_clk``
+     - 337
+     - 16.9 us
+     - signoff-1
+
+The chip's test access drives ``scan_enable`` and ``test_mode`` to all six engines and shifts both clocks at 20 MHz (50 ns). ``scan_enable`` serves both domains and opens every clock gate. ``test_mode`` is static for the whole test and bypasses the reset synchronisers, so ``core_rst_n`` and ``ring_rst_n`` reach the flops directly and must be held high while shifting. The chip can bring out all 54 chains or join chains of the same domain across engines. A joined chain needs a lockup latch where it passes from one engine to another whose clock is not balanced with it, and wherever it passes between ``ring_clk`` and ``core_clk``.
+
+Resets and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_enable``
+     - ``test_mode``
+     - ``core_clk``
+     - ``ring_clk``
+     - Constraints
+   * - Functional
+     - 0
+     - 0
+     - 8.533 ns
+     - 40 ns
+     - ``func``
+   * - Scan shift
+     - 1
+     - 1
+     - 50 ns
+     - 50 ns
+     - ``shift``
+
+``core_rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and released inside the block through a synchroniser in their own domain, so the chip needs no timing relation between a reset and its clock. Either reset can be used alone, and *Interface and behaviour* (Resets) gives what each does. Two effects matter to the chip:
+
+- A core reset stops the engine's result stream and clears any report in progress. After release the next strobe starts plane 0, and the engine takes its settings from the ring again without any packet.
+- A ring reset clears the engine's settings, and the zero set reaches the core at the next boundary. While it is asserted the engine's ``ring_out`` is idle and bytes passing through are lost, so a ring reset of one engine breaks the chain for the others. We recommend resetting the rings of all six together and writing and applying the settings again afterwards.
+
+Antennas and keep-outs
+----------------------
+
+The block's own nets pass the antenna check up to its pins (0 nets over the ratio in signoff-2). The chip's wire to a pin is the chip's to check. The LEF abstract carries ``ANTENNAGATEAREA`` on each input pin (the gate area that the pin reaches inside the block) and ``ANTENNADIFFAREA`` on each output pin (the driver's diffusion), which the chip's router and antenna check use for the wires they add. A long chip wire to an input may need a diode on the chip's side.
+
+The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid. The abstract obstructs Metal1 to TopMetal1 over the whole block, except the pins, so the chip may cross the block only on TopMetal2, which is left to the chip for its straps and wide routes. The chip places no cells inside the outline, and must leave room outside each pin edge to reach the pins on Metal2 (north) and Metal3 (east and west).
+
+Hand-off views
+--------------
+
+``make views`` builds every view from the final database into ``build/views``. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - the final layout, the one that sign-off judged, with the macros
+   * - LEF
+     - abstract with size, pins, supply pins on TopMetal1, obstructions and antenna areas
+   * - Liberty
+     - one timing model for each corner (slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C), written with that corner's parasitics and propagated clocks
+   * - Netlist
+     - Verilog with and without supply pins
+   * - SPEF
+     - parasitics for each corner, extracted with sign-off's rules
+   * - SDC
+     - one file for each mode (``func``, ``shift``) with every value resolved, readable without this repository
+
+The memory list comes from ``flow/memory_list.py``, which the flow runs first (``make memories``). It reads the SRAM folder of the installed kit, leaves out the withdrawn two-port 1024x32 shape, and stops if a shape that the design uses is withdrawn or missing a view. It writes the macro's LEF, GDS and Liberty files for each corner as a make include, and the chip's own flow can run it the same way:
+
+.. code-block:: sh
+
+   python3 flow/memory_list.py --output build/memories.mk
