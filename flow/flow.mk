@@ -14,12 +14,15 @@ RTL_FILES := $(addprefix $(FRINGE_ROOT)/,$(shell grep -v -e '^\s*//' -e '^\s*[-+
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FRINGE_ROOT)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
   FRINGE_ROOT=$(FRINGE_ROOT) FRINGE_VERILOG_FILES="$(RTL_FILES)" LAGS=$(LAGS)
-STAGE := TMPDIR=/tmp python3 $(FRINGE_ROOT)/flow/stage.py --results $(FLOW_RESULTS) --stamps $(FLOW_BUILD)/stamps
+# STAGE_RESTAMP=1 records stages as up to date without running them, for a
+# build folder whose databases were made from the same inputs elsewhere.
+STAGE := TMPDIR=/tmp python3 $(FRINGE_ROOT)/flow/stage.py --results $(FLOW_RESULTS) --stamps $(FLOW_BUILD)/stamps \
+  --root $(FRINGE_ROOT) --build $(FLOW_BUILD) $(if $(STAGE_RESTAMP),--restamp)
 
 # Every stage hashes the common settings and its own, so that a change to a
 # later stage's settings leaves the earlier databases alone.
 FLOW_SETTINGS := $(FRINGE_ROOT)/flow/config.mk $(FLOW_BUILD)/memories.mk $(FRINGE_ROOT)/flow/make_tracks.tcl \
-  $(FRINGE_ROOT)/flow/fastroute.tcl
+  $(FRINGE_ROOT)/flow/fastroute.tcl $(FRINGE_ROOT)/flow/set_rc.tcl
 SDC_FILES := $(wildcard $(FRINGE_ROOT)/constraints/*.sdc)
 FLOORPLAN_SCRIPTS := $(addprefix $(FRINGE_ROOT)/flow/,stages/floorplan.mk geometry.tcl pins.tcl macros.tcl \
   rows.tcl pdn.tcl scan_replace.tcl)

@@ -24,7 +24,7 @@ STAGES = {
 ORDER = list(STAGES)
 
 
-def digest(files, values, upstream):
+def digest(files, values, upstream, roots):
     hasher = hashlib.sha256()
     for value in values:
         hasher.update(value.encode() + b"\0")
@@ -32,9 +32,20 @@ def digest(files, values, upstream):
         path = pathlib.Path(name)
         if not path.is_file():
             sys.exit(f"stage: input {name} is missing")
-        hasher.update(name.encode() + b"\0" + path.read_bytes() + b"\0")
+        hasher.update(portable_name(path, roots).encode() + b"\0" + path.read_bytes() + b"\0")
     hasher.update(upstream.encode())
     return hasher.hexdigest()
+
+
+def portable_name(path, roots):
+    """The name of an input below the build folder or the checkout, so that
+    either can move without every stage running again."""
+    for label, root in roots:
+        try:
+            return f"{label}/{path.resolve().relative_to(root)}"
+        except ValueError:
+            continue
+    return str(path)
 
 
 def main():
@@ -44,6 +55,10 @@ def main():
     parser.add_argument("--stamps", required=True)
     parser.add_argument("--inputs", nargs="*", default=[])
     parser.add_argument("--values", nargs="*", default=[])
+    parser.add_argument("--root", help="the checkout, for input names")
+    parser.add_argument("--build", help="the build folder, for input names")
+    parser.add_argument("--restamp", action="store_true",
+                        help="record the stage as up to date when its outputs exist, without running it")
     if "--" not in sys.argv:
         sys.exit("stage: no ORFS command after --")
     split = sys.argv.index("--")
@@ -69,12 +84,20 @@ def main():
             keep += ["-o", str(results / output)]
 
     stamp = stamps / f"{args.stage}.sha256"
-    wanted = digest(args.inputs, args.values, upstream)
+    roots = [(label, pathlib.Path(folder).resolve()) for label, folder in (("build", args.build), ("root", args.root))
+             if folder]
+    wanted = digest(args.inputs, args.values, upstream, roots)
     outputs = [results / output for output in STAGES[args.stage]["outputs"]]
     if stamp.is_file() and stamp.read_text().strip() == wanted and all(path.is_file() for path in outputs):
         print(f"stage: {args.stage} is up to date ({wanted[:12]})")
         return
 
+    if args.restamp:
+        if not all(path.is_file() for path in outputs):
+            sys.exit(f"stage: {args.stage} cannot be restamped, its outputs are missing")
+        stamp.write_text(wanted + "\n")
+        print(f"stage: {args.stage} restamped ({wanted[:12]})")
+        return
     stamp.unlink(missing_ok=True)
     for later in ORDER[ORDER.index(args.stage) + 1:]:
         (stamps / f"{later}.sha256").unlink(missing_ok=True)

@@ -116,6 +116,46 @@ Each row is one run that decided something. Figures come from the run's own repo
      - not run
      - 4.29 mm2 die
      - ``signoff-2.rst``
+   * - synth-3
+     - faa50d6
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 62,382 cells without ABC's buffers, 925,197 um2
+     - ``synth-3.rst``
+   * - cts-3
+     - ba90b90 (without gate_clocks.tcl)
+     - clock tree and repair
+     - -0.049
+     - -
+     - 0.05
+     - -
+     - -
+     - 57.0% of 4.10 mm2 after placement
+     - ``cts-4.rst``
+   * - cts-4
+     - ba90b90
+     - clock tree and repair
+     - -0.146
+     - -0.3
+     - 0.05
+     - -
+     - -
+     - -
+     - ``cts-4.rst``
+   * - grt-4
+     - ba90b90
+     - global route and repair
+     - -0.205
+     - -1.3
+     - +0.014
+     - 0
+     - -
+     - -
+     - ``cts-4.rst``
 
 Status
 ------
