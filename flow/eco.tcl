@@ -6,7 +6,8 @@
 # routing (eco_round.tcl), because a second round in one session stops in the
 # incremental global route. A first round repairs slew and capacitance, then
 # timing rounds repeat until setup and hold are met on the extracted
-# parasitics, three at most. Antenna repair (eco_antenna.tcl) then
+# parasitics, three at most, and a closing round repairs slew and
+# capacitance on the wires that the timing rounds left. Antenna repair (eco_antenna.tcl) then
 # routes the nets that break the rule again, and its database becomes
 # 5_route.odb for the final stage.
 
@@ -56,6 +57,16 @@ for {set round 1} {1} {incr round} {
     break
   }
   set stem 5_4_eco_$round
+}
+
+# Slew and capacitance once more, on the wires of the last timing round
+if {[catch {::eco_session eco_round.tcl [list ECO_INPUT $stem.odb ECO_SPEF $results/$stem.spef \
+              ECO_OUTPUT 5_4_eco_closing ECO_MODE design]} message]} {
+  puts "eco: the closing design round stopped, $stem stands: [lindex [split $message \n] end]"
+} else {
+  set stem 5_4_eco_closing
+  lassign [::eco_slack $stem] setup hold
+  puts "eco: $stem setup $setup ns, hold $hold ns"
 }
 
 # Diodes for the rerouted nets, and the slack once more

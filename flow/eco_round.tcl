@@ -16,10 +16,19 @@ read_spef -corner fast $::env(ECO_SPEF).min
 # The setup margin covers the difference between this extraction and sign-off's.
 set ::env(SETUP_SLACK_MARGIN) 0.05
 
-# Cells as routed: master and place
+# Cells as routed: master and place, and each net's pins
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc ::eco_net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [::eco_net_pins $net]
+  }
 }
 
 # Repair with the router's tracks reserved for the existing wires
@@ -34,6 +43,23 @@ if {$::env(ECO_MODE) eq "design"} {
   # sizing and pin swaps only. Hold buffers are still inserted.
   set ::env(SETUP_MOVE_SEQUENCE) "sizeup,swap"
   repair_timing_helper
+
+  # Hold misses that the repair leaves (RSZ-0064), mostly macro data inputs
+  # at the slow corner, get a buffer where setup has room for it. The repair
+  # believed one such input met while its extraction read -0.039 ns, so every
+  # endpoint within 20 ps is taken.
+  set mended 0
+  foreach path [find_timing_paths -path_delay min -slack_max 0.02 -group_path_count 50 \
+                  -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin direction] ne "input" || [sta::is_clock_src $pin]} continue
+    set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
+    if {$setup eq "" || $setup < 1.0} continue
+    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [list $pin] -buffer_name eco_hold_[incr ::eco_hold_count] \
+      -net_name eco_hold_net
+    incr mended
+  }
+  puts "eco: $mended hold endpoints mended by a buffer"
 }
 detailed_placement
 
@@ -48,6 +74,14 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
     }
+  }
+}
+# and so do nets that lost or gained a pin, such as a hold buffer's driver net
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [::eco_net_pins $net]} {
+    dict set touched $name $net
   }
 }
 set destroyed 0

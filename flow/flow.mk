@@ -27,7 +27,8 @@ SDC_FILES := $(wildcard $(FRINGE_ROOT)/constraints/*.sdc)
 FLOORPLAN_SCRIPTS := $(addprefix $(FRINGE_ROOT)/flow/,stages/floorplan.mk geometry.tcl pins.tcl macros.tcl \
   rows.tcl pdn.tcl scan_replace.tcl)
 PLACE_SCRIPTS := $(addprefix $(FRINGE_ROOT)/flow/,stages/place.mk scan_stitch.tcl place_connect.tcl)
-CTS_SCRIPTS := $(addprefix $(FRINGE_ROOT)/flow/,stages/cts.mk post_cts.tcl macro_clocks.tcl) $(SDC_FILES)
+CTS_SCRIPTS := $(addprefix $(FRINGE_ROOT)/flow/,stages/cts.mk post_cts.tcl clock_arrival.tcl gate_clocks.tcl macro_clocks.tcl \
+  clock_leaves.tcl) $(SDC_FILES)
 GRT_SCRIPTS := $(addprefix $(FRINGE_ROOT)/flow/,stages/route.mk global_route.tcl antennas.tcl)
 ROUTE_SCRIPTS := $(addprefix $(FRINGE_ROOT)/flow/,stages/route.mk)
 FLOW_VALUES := LAGS=$(LAGS) $(if $(CORE_WIDTH),CORE_WIDTH=$(CORE_WIDTH)) $(if $(CORE_HEIGHT),CORE_HEIGHT=$(CORE_HEIGHT))

@@ -6,6 +6,7 @@
 # clock pins move to the net above the leaf buffer of its earliest read
 # register, and further up the tree until they arrive no later than every
 # read register. The macro tree's buffers left without a load are removed.
+# Each macro's two pins hang on a buffer of their own, whose input moves.
 
 source [file join $::env(FRINGE_ROOT) flow clock_arrival.tcl]
 
@@ -22,6 +23,7 @@ proc ::macro_clock_earliest {pins side corner} {
 
 set block [ord::get_db_block]
 set corners $::env(CORNERS)
+set macro_clock_master [[ord::get_db] findMaster sg13g2_buf_8]
 sta::worst_slack_cmd max
 set moves {}
 foreach inst [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
@@ -54,20 +56,35 @@ foreach inst [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
     error "macro_clocks: $name has no read register"
   }
 
+  # A buffer of its own at the macro's clock pins, so that the long wire to
+  # them does not load the tree net above (clock-pin slew reached 0.31 ns)
+  set macro [sta::sta_to_db_inst $inst]
+  set pin_box [[$macro findITerm A_CLK] getBBox]
+  set buffer [odb::dbInst_create $block $macro_clock_master "[$macro getName]_clock_buffer"]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block "[$macro getName]_clock"]
+  $buffered setSigType CLOCK
+  [$buffer findITerm X] connect $buffered
+  foreach port {A_CLK B_CLK} {
+    set pin [$macro findITerm $port]
+    $pin disconnect
+    $pin connect $buffered
+  }
+
   set reader [sta::sta_to_db_inst [lindex $earliest 1]]
   set net [[$reader findITerm CLK] getNet]
-  set macro [sta::sta_to_db_inst $inst]
   for {set level 1} {$level <= 4} {incr level} {
     set driver [::clock_driver $net]
     if {$driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
       error "macro_clocks: no buffer above [$net getName] for $name"
     }
     set net [[[$driver getInst] findITerm A] getNet]
-    foreach port {A_CLK B_CLK} {
-      set pin [$macro findITerm $port]
-      $pin disconnect
-      $pin connect $net
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
     }
+    $input connect $net
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set early 1

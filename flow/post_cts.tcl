@@ -9,6 +9,7 @@ estimate_parasitics -placement
 
 source [file join $::env(FRINGE_ROOT) flow gate_clocks.tcl]
 source [file join $::env(FRINGE_ROOT) flow macro_clocks.tcl]
+source [file join $::env(FRINGE_ROOT) flow clock_leaves.tcl]
 estimate_parasitics -placement
 
 repair_timing_helper
