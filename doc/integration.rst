@@ -113,24 +113,24 @@ Clocks
      - Run
    * - ``core_clk``
      - slow (1.08 V, 125 C)
-     - 1.900 / 2.459 / 3.035
-     - 1.135
-     - signoff-1
+     - 1.878 / 2.265 / 2.703
+     - 0.825
+     - signoff-3
    * - ``ring_clk``
      - slow (1.08 V, 125 C)
-     - 0.794 / 1.100 / 1.307
-     - 0.513
-     - signoff-1
+     - 0.714 / 0.989 / 1.223
+     - 0.509
+     - signoff-3
    * - ``core_clk``
      - fast (1.32 V, -40 C)
-     - 0.868 / 1.093 / 1.392
-     - 0.524
-     - signoff-1
+     - 0.816 / 0.999 / 1.264
+     - 0.447
+     - signoff-3
    * - ``ring_clk``
      - fast (1.32 V, -40 C)
-     - 0.342 / 0.527 / 0.673
-     - 0.331
-     - signoff-1
+     - 0.313 / 0.459 / 0.622
+     - 0.309
+     - signoff-3
 
 The typical corner was not reported. The block's port budgets count from the mean arrival of the clock at its flops, not from the clock pin. The chip must therefore balance the clock at each engine's pin plus the engine's mean insertion against the clock at the neighbours' registers: the formatter for ``station_*``, the solution block for ``result_*``, and the adjacent engines and the ring controller for ``ring_*``. The Liberty views carry the insertion delay in their clock arcs, so the chip's timing with those views sees it without further setup.
 
@@ -189,7 +189,7 @@ A broadcast packet is acted on by every engine, and a broadcast restart must sta
 Scan
 ----
 
-Every flop is a mux-D scan flop. Each engine has eight ``core_clk`` chains from ``scan_in[i]`` to ``scan_out[i]`` and one ``ring_clk`` chain from ``scan_ring_in`` to ``scan_ring_out``. No chain crosses a clock domain, and the chains have no lockup latches.
+Every flop is a mux-D scan flop, and every scan pin has a buffer of its own at the pin. Each engine has eight ``core_clk`` chains from ``scan_in[i]`` to ``scan_out[i]`` and one ``ring_clk`` chain from ``scan_ring_in`` to ``scan_ring_out``. No chain crosses a clock domain, and the chains have no lockup latches.
 
 .. list-table::
    :header-rows: 1
@@ -201,14 +201,14 @@ Every flop is a mux-D scan flop. Each engine has eight ``core_clk`` chains from 
      - Run
    * - ``scan_in[i]`` to ``scan_out[i]``, i = 0 to 7
      - ``core_clk``
-     - 973 or 974 (7,788 in all)
-     - 48.7 us
-     - signoff-1
+     - 915 or 916 (7,326 in all)
+     - 45.8 us
+     - signoff-3
    * - ``scan_ring_in`` to ``scan_ring_out``
      - ``ring_clk``
      - 337
      - 16.9 us
-     - signoff-1
+     - signoff-3
 
 The chip's test access drives ``scan_enable`` and ``test_mode`` to all six engines and shifts both clocks at 20 MHz (50 ns). ``scan_enable`` serves both domains and opens every clock gate. ``test_mode`` is static for the whole test and bypasses the reset synchronisers, so ``core_rst_n`` and ``ring_rst_n`` reach the flops directly and must be held high while shifting. The chip can bring out all 54 chains or join chains of the same domain across engines. A joined chain needs a lockup latch where it passes from one engine to another whose clock is not balanced with it, and wherever it passes between ``ring_clk`` and ``core_clk``.
 

@@ -125,6 +125,6 @@ The grid uses Metal1 rails, Metal5 horizontal stripes and TopMetal1 vertical str
 Clock tree and scan
 -------------------
 
-The clock tree holds the Liberty fanout limit of 8, with leaf clusters of at most eight sinks within 60 um and trunk buffers every 100 um. The tree builder gives the sixteen macro clock pins a tree of their own and balances it coarsely, which left them up to 0.5 ns later than the registers that capture their read data. After the tree is built, each macro's two clock pins are therefore moved onto the register tree, two or three levels above the leaf buffer of its earliest read register, where they arrive 0.02 to 0.13 ns before every read register at both corners. The tree builder also balances the branch behind each clock gate apart from the trunk, and the drain clocks of the banks, the peak search's drain clock and the result slots' clocks arrived 0.12 to 0.29 ns before the trunk at the slow corner. Buffers therefore go in ahead of each gate's clock input until the mean arrival of its flops is within half a buffer of the trunk's mean, one to three buffers a gate (run cts-4). The port budgets count from the registers' mean clock arrival, so the constraints are read again once the tree exists, and timing is then repaired.
+The clock tree holds the Liberty fanout limit of 8, with leaf clusters of at most eight sinks within 60 um and trunk buffers every 100 um. The tree builder gives the sixteen macro clock pins a tree of their own and balances it coarsely, which left them up to 0.5 ns later than the registers that capture their read data. After the tree is built, each macro's two clock pins are therefore put on a buffer of their own (``sg13g2_buf_8`` at the pins), whose input is moved up the register tree from the leaf buffer of the macro's earliest read register until the pins arrive before every read register at both corners, four levels at most. The buffer keeps the long wire to the macro off the tree net. In run cts-6 the pins arrive 0.03 to 0.12 ns before their read registers at the slow corner, but bank 0's plane 0 macro stops at four levels 35 ps after its earliest read register at the fast corner. The tree builder also leaves a few flops, mostly lone registers at the macro pins and the ring outputs, directly on trunk nets 300 to 700 um across, where their clock pins saw up to 0.28 ns of slew at the typical corner against the 0.15 ns limit (signoff-3), so each of them gets a leaf buffer of its own (29 in cts-6). The tree builder also balances the branch behind each clock gate apart from the trunk, and the drain clocks of the banks, the peak search's drain clock and the result slots' clocks arrived 0.12 to 0.29 ns before the trunk at the slow corner. Buffers therefore go in ahead of each gate's clock input until the mean arrival of its flops is within half a buffer of the trunk's mean, one to three buffers a gate (run cts-4). The port budgets count from the registers' mean clock arrival, so the constraints are read again once the tree exists, and timing is then repaired.
 
 Every flop becomes a mux-D scan flop (``sg13g2_sdfrbp_1``). After global placement each domain's flops are ordered along a snake through 40 um strips of the core, and the core snake is cut into eight chains of 915 or 916 flops; the ring chain holds the 337 ring_clk flops. Global placement buffers the ports before the chains exist, so the stitcher puts a buffer of its own at each scan input and output pin. No chain crosses a domain, and a chain that would end on a synchroniser's first stage ends one flop earlier. The stitcher writes the chain order beside the placed database, and the scan shift simulation reads it. Chains have no lockup latches, because each stays in one domain, and hold on the shift paths is repaired at the functional period since the flow's constraints leave ``scan_enable`` free.

@@ -156,6 +156,36 @@ Each row is one run that decided something. Figures come from the run's own repo
      - -
      - -
      - ``cts-4.rst``
+   * - route-4 and eco-4
+     - ba90b90
+     - detailed route and ECO (nominal estimates)
+     - -0.749 routed, -0.663 after the ECO
+     - -6.06 routed, -2.78 after
+     - -0.190 routed, +0.048 after
+     - 0
+     - 0 (router)
+     - -
+     - ``route-4.rst``
+   * - cts-5 and grt-5
+     - ccb4c7f
+     - clock tree and global route (scaled estimates)
+     - -0.209 after the tree, -0.697 after global route (at 1.12)
+     - -8.1
+     - 0.05
+     - 0
+     - -
+     - -
+     - ``route-4.rst``
+   * - route-5 and eco-5
+     - ccb4c7f
+     - detailed route, ECO, GDS
+     - -0.358 routed, -0.027 after the ECO
+     - -1.35 routed, -0.03 after
+     - -0.040 routed, -0.039 after
+     - 0
+     - 0 (router)
+     - 4.19 mm2 die
+     - ``route-4.rst``, ``eco-5.rst``
 
 Status
 ------
