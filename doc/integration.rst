@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The array calibration processor carries six fringe search engines, one per baseline of the four-antenna array. All six are copies of one hard block, ``fringe_engine``, hardened flat on IHP SG13G2 with its own power grid, clock trees and scan chains, so they share one GDS, one abstract and one set of timing models. Samples come in on the west edge from the delay-model formatter, reports leave on the east edge towards the solution block, and the register ring, clocks, resets and scan sit on the north edge. The specification (*Fringe search engine*) describes the inside of the block, and *Interface and behaviour* gives the behaviour at its ports. Figures measured on a layout are given in tables, or in a sentence of their own, with the run that measured them. The runs named here (signoff-1 and signoff-2) measured the earlier layout at 28 lags, whose die was 2,530.56 x 1,697.22 um.
+The array calibration processor carries six fringe search engines, one per baseline of the four-antenna array. All six are copies of one hard block, ``fringe_engine``, hardened flat on IHP SG13G2 with its own power grid, clock trees and scan chains, so they share one GDS, one abstract and one set of timing models. Samples come in on the west edge from the delay-model formatter, reports leave on the east edge towards the solution block, and the register ring, clocks, resets and scan sit on the north edge. The specification (*Fringe search engine*) describes the inside of the block, and *Interface and behaviour* gives the behaviour at its ports. Figures measured on a layout are given in tables, or in a sentence of their own, with the run that measured them. The runs named here (signoff-3 and the clock report on its parasitics) measured the layout of version 1.0.
 
 Abstract
 --------
@@ -84,19 +84,19 @@ The static drop of the block was measured with the supply held at its TopMetal1 
      - Left for the chip's grid
      - Run
    * - ``VDD``
-     - 1.02 mV (0.08%)
-     - 34.98 mV (2.92%)
-     - signoff-1
+     - 0.94 mV (0.08%)
+     - 35.06 mV (2.92%)
+     - signoff-3
    * - ``VSS``
-     - 0.88 mV (0.07%)
-     - 35.12 mV (2.93%)
-     - signoff-1
+     - 0.72 mV (0.06%)
+     - 35.28 mV (2.94%)
+     - signoff-3
    * - Power of one engine, typical corner, bench workload
-     - 99.9 mW, of it 6.8 mW in the macros
+     - 89.3 mW
      -
-     - signoff-1
+     - signoff-3
 
-Six engines draw about 0.6 W at the typical corner on that workload (six times the figure of signoff-1).
+Six engines draw about 0.54 W at the typical corner on that workload (six times the figure of signoff-3).
 
 Clocks
 ------
@@ -245,7 +245,7 @@ Resets and modes
 Antennas and keep-outs
 ----------------------
 
-The block's own nets pass the antenna check up to its pins (0 nets over the ratio in signoff-2). The chip's wire to a pin is the chip's to check. The LEF abstract carries ``ANTENNAGATEAREA`` on each input pin (the gate area that the pin reaches inside the block) and ``ANTENNADIFFAREA`` on each output pin (the driver's diffusion), which the chip's router and antenna check use for the wires they add. A long chip wire to an input may need a diode on the chip's side.
+The block's own nets pass the antenna check up to its pins (0 nets over the ratio in signoff-3). The chip's wire to a pin is the chip's to check. The LEF abstract carries ``ANTENNAGATEAREA`` on each input pin (the gate area that the pin reaches inside the block) and ``ANTENNADIFFAREA`` on each output pin (the driver's diffusion), which the chip's router and antenna check use for the wires they add. A long chip wire to an input may need a diode on the chip's side.
 
 The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid. The abstract obstructs Metal1 to TopMetal1 over the whole block, except the pins, so the chip may cross the block only on TopMetal2, which is left to the chip for its straps and wide routes. The chip places no cells inside the outline, and must leave room outside each pin edge to reach the pins on Metal2 (north) and Metal3 (east and west).
 

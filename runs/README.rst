@@ -186,10 +186,40 @@ Each row is one run that decided something. Figures come from the run's own repo
      - 0 (router)
      - 4.19 mm2 die
      - ``route-4.rst``, ``eco-5.rst``
+   * - signoff-3
+     - ccb4c7f (layout), e43205b (checks)
+     - whole sign-off run on eco-5
+     - -0.027
+     - -0.03
+     - -0.039
+     - 0
+     - 0 (DRC, 862 rules)
+     - 4.19 mm2 die, 60.2% used
+     - ``signoff-3.rst``
+   * - views-2
+     - b14b152
+     - hand-off views of eco-5
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``views-2.rst``
+   * - route-6, eco-6, signoff-4
+     - 29fd2de
+     - detailed route, ECO, GDS; timing and layout groups
+     - -0.316 routed, -0.131 after the ECO
+     - -0.90 routed, -0.13 after
+     - -0.053 routed, met after
+     - 0
+     - 0 (router); DRC not run
+     - 4.19 mm2 die
+     - ``route-6.rst``
 
 Status
 ------
 
-- The RTL is frozen at f004a4b. It passes twelve bench runs with 99% line and 98% branch coverage, and the mutant bars (27 of 30, 17 of 20).
-- The flow reaches GDS: 52% outline, nine scan chains stitched by location, macro clock pins ahead of their read registers, a two-round timing ECO on extracted parasitics, no routing violations.
-- signoff-1 failed on setup, hold, antennas, electrical limits, clock-pin slew, one crossing and the scan ports' budgets. signoff-2, on the layout of the corrected ECO, clears the antennas, the crossing and the budgets; setup (-0.492 ns), slew and capacitance remain, from registers that synthesis merged across the banks.
+- The RTL was frozen at f004a4b, then at faa50d6 (``LAGS`` = 24, the banks' registers kept apart), with the outline drawn again.
+- route-5 and eco-5, with wire estimates at sign-off's scaling, reached setup -0.027 ns at 2 endpoints on extracted parasitics, against -0.492 ns before the second freeze.
+- signoff-3 is the whole run on that layout. Its misses stand in ``signoff/pending``. The fixes that followed it (leaf buffers for flops on trunk nets, macro clock buffers, ECO hold buffers, a closing slew round) were run on route-6 and eco-6.

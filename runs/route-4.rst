@@ -1,5 +1,5 @@
 route-4 and route-5: routing with nominal and with scaled wire estimates
-=======================================================================
+========================================================================
 
 Both runs take RTL faa50d6 to a routed and repaired database with the scripts of commit ba90b90. route-4 (``build/flow``) ran placement, the tree and global routing with the platform's nominal wire estimate. route-5 (``build/flow_rc``) ran them again from the same floorplan with ``LAYER_PARASITICS_FILE`` set to ``flow/set_rc.tcl``, which commit ccb4c7f then made the flow's setting. Detailed routing ended with no violations in both, and global routing had no overflow (Metal2 44%, Metal3 42% of capacity).
 
@@ -72,5 +72,5 @@ Fences and buffering in the ECO, tried and dropped
 
 Two further fixes were tried on scratch copies and did not work:
 
-- An inclusive region over each bank's channel with the bank's named registers as members (``flow/bank_regions.tcl``, before global placement), so that the east banks' FFTs would stay out of the west channels. Timing-driven global placement stopped with ``[CRITICAL RSZ-2008] buffering pin _234818_/Y: wire step options empty``, and without timing-driven placement detailed placement failed on 54 repair buffers (``DPL-0036``). The script is not part of the flow.
+- An inclusive region over each bank's channel with the bank's named registers as members, made by a hook before global placement, so that the east banks' FFTs would stay out of the west channels. Timing-driven global placement stopped with ``[CRITICAL RSZ-2008] buffering pin _234818_/Y: wire step options empty``, and without timing-driven placement detailed placement failed on 54 repair buffers (``DPL-0036``).
 - Setup repair with buffering in the ECO. With the incremental global route open, the resizer stops with ``[ERROR RSZ-0074] Failed to build tree from global routes for pin 'fanout26875/X' and net 'net26872' ... found route to 1 pins, expected 8``. It stopped the same way after ``estimate_parasitics -placement`` and after a fresh full global route. Repair before opening the incremental route crashed in the global router's database callback (``grt::GlobalRouter::addDirtyNet``, signal 11). The ECO stays with sizing and pin swaps.

@@ -1,5 +1,5 @@
 views-2: hand-off views of the signoff-3 layout
-==============================================
+===============================================
 
 ``make views VIEWS_RESULTS=build/flow_rc/results/ihp-sg13g2/fringe_engine/base FLOW_THREADS=4`` and ``make views-compare`` on the final database of eco-5, the layout that signoff-3 judged, with the view scripts of commit b14b152. The steps took 307 s in all, and every step's check passed:
 
