@@ -4,8 +4,8 @@
 # balances it coarsely, so they arrived up to 0.5 ns after the registers that
 # capture their read data and the read paths lost that time. Each macro's two
 # clock pins move to the net above the leaf buffer of its earliest read
-# register, and further up the tree until they arrive no later than every
-# read register. The macro tree's buffers left without a load are removed.
+# register, and further up the tree, eight levels at most, until they lead
+# every read register by a margin. The macro tree's buffers left without a load are removed.
 # Each macro's two pins hang on a buffer of their own, whose input moves.
 
 source [file join $::env(FRINGE_ROOT) flow clock_arrival.tcl]
@@ -20,6 +20,11 @@ proc ::macro_clock_earliest {pins side corner} {
   }
   return $found
 }
+
+# The placement estimate read one macro 14 ps early at the fast corner, and
+# routing made it 18 ps late: the pins climb until they lead every read
+# register by this much at each corner.
+set ::macro_clock_lead 40e-12
 
 set block [ord::get_db_block]
 set corners $::env(CORNERS)
@@ -74,10 +79,15 @@ foreach inst [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
 
   set reader [sta::sta_to_db_inst [lindex $earliest 1]]
   set net [[$reader findITerm CLK] getNet]
-  for {set level 1} {$level <= 4} {incr level} {
+  for {set level 1} {$level <= 8} {incr level} {
     set driver [::clock_driver $net]
     if {$driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
-      error "macro_clocks: no buffer above [$net getName] for $name"
+      if {$level == 1} {
+        error "macro_clocks: no buffer above [$net getName] for $name"
+      }
+      # The top of the buffered tree: the pins stay on the highest net reached
+      incr level -1
+      break
     }
     set net [[[$driver getInst] findITerm A] getNet]
     set input [$buffer findITerm A]
@@ -93,7 +103,7 @@ foreach inst [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
       set macro_time [::macro_clock_earliest $clock_pins max $corner]
       set reader_time [::macro_clock_earliest $reader_pins min $corner]
       lappend figures [format "%s %.3f ns against %.3f ns" $corner [expr {$macro_time * 1e9}] [expr {$reader_time * 1e9}]]
-      if {$macro_time > $reader_time} {
+      if {$macro_time > $reader_time - $::macro_clock_lead} {
         set early 0
       }
     }
