@@ -7,9 +7,28 @@
 # incremental global route. A first round repairs slew and capacitance, then
 # timing rounds repeat until setup and hold are met on the extracted
 # parasitics, three at most, and a closing round repairs slew and
-# capacitance on the wires that the timing rounds left. Antenna repair (eco_antenna.tcl) then
+# capacitance on the wires that the timing rounds left, and a last timing
+# round follows where that round left a miss. Antenna repair (eco_antenna.tcl) then
 # routes the nets that break the rule again, and its database becomes
 # 5_route.odb for the final stage.
+
+# Limits of the targeted repairs in eco_fixes.tcl: slew and capacitance at
+# 85% of the standard cells' 2.5074 ns and 300 fF at the slow corner, the
+# buffer that takes a weak driver's wire, and the room that a register needs
+# on its own paths before its clock is delayed for a setup miss. One buffer
+# of the delay chain gained 0.076 ns at the slow corner on eco-6's database.
+array set ::eco_limits {
+  ECO_MAX_SLEW 2.13
+  ECO_MAX_CAP 0.255
+  ECO_SLEW_BUFFER sg13g2_buf_8
+  ECO_SKEW_BUFFER sg13g2_buf_1
+  ECO_SKEW_STAGES 3
+  ECO_SKEW_LAUNCH 0.5
+  ECO_SKEW_HOLD 0.4
+}
+foreach {name value} [array get ::eco_limits] {
+  set ::env($name) $value
+}
 
 proc ::eco_session {script settings} {
   foreach {name value} $settings {
@@ -67,6 +86,19 @@ if {[catch {::eco_session eco_round.tcl [list ECO_INPUT $stem.odb ECO_SPEF $resu
   set stem 5_4_eco_closing
   lassign [::eco_slack $stem] setup hold
   puts "eco: $stem setup $setup ns, hold $hold ns"
+}
+
+# The closing round's buffers load paths that the timing rounds had met, so
+# one more timing round follows where it left a miss
+if {$setup < 0.0 || $hold < 0.0} {
+  if {[catch {::eco_session eco_round.tcl [list ECO_INPUT $stem.odb ECO_SPEF $results/$stem.spef \
+                ECO_OUTPUT 5_4_eco_last ECO_MODE timing]} message]} {
+    puts "eco: the last timing round stopped, $stem stands: [lindex [split $message \n] end]"
+  } else {
+    set stem 5_4_eco_last
+    lassign [::eco_slack $stem] setup hold
+    puts "eco: $stem setup $setup ns, hold $hold ns"
+  }
 }
 
 # Diodes for the rerouted nets, and the slack once more

@@ -12,6 +12,9 @@ source $::env(FRINGE_FLOW_SDC)
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(ECO_SPEF).max
 read_spef -corner fast $::env(ECO_SPEF).min
+# The constraints are written before the round's own limits below are set
+orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
+source [file join $::env(FRINGE_ROOT) flow eco_fixes.tcl]
 
 # The setup margin covers the difference between this extraction and sign-off's.
 set ::env(SETUP_SLACK_MARGIN) 0.05
@@ -37,11 +40,17 @@ global_route -start_incremental
 if {$::env(ECO_MODE) eq "design"} {
   # Slew and capacitance against the extracted wires, with the flow's margins
   repair_design_helper
+  # and what it leaves, since it judges the wires it changes by wire-load models
+  ::eco_electrical
 } else {
   # Moves that make new nets build their trees from the global routes, which
   # stopped with RSZ-0074 on the routed database, so setup is repaired by
   # sizing and pin swaps only. Hold buffers are still inserted.
   set ::env(SETUP_MOVE_SEQUENCE) "sizeup,swap"
+  # Setup misses on the extracted wires get a later capture clock first, where
+  # the register has room on its own paths: pin swaps read +0.05 ns in the
+  # session and lost it again once routed (eco-6)
+  ::eco_skew
   repair_timing_helper
 
   # Hold misses that the repair leaves (RSZ-0064), mostly macro data inputs
@@ -60,6 +69,7 @@ if {$::env(ECO_MODE) eq "design"} {
     incr mended
   }
   puts "eco: $mended hold endpoints mended by a buffer"
+
 }
 detailed_placement
 
@@ -107,4 +117,3 @@ global_connect
 check_placement -verbose
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
-orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc

@@ -60,7 +60,7 @@ route: grt
 
 # Timing repair on the routed database, by ORFS's run target
 eco: route
-	$(STAGE) eco --inputs $(FRINGE_ROOT)/flow/eco.tcl $(FRINGE_ROOT)/flow/eco_extract.tcl $(FRINGE_ROOT)/flow/eco_round.tcl $(FRINGE_ROOT)/flow/eco_antenna.tcl $(FLOW_SETTINGS) $(SDC_FILES) --values $(FLOW_VALUES) -- $(ORFS) \
+	$(STAGE) eco --inputs $(FRINGE_ROOT)/flow/eco.tcl $(FRINGE_ROOT)/flow/eco_extract.tcl $(FRINGE_ROOT)/flow/eco_round.tcl $(FRINGE_ROOT)/flow/eco_fixes.tcl $(FRINGE_ROOT)/flow/eco_antenna.tcl $(FLOW_SETTINGS) $(SDC_FILES) --values $(FLOW_VALUES) -- $(ORFS) \
 	  RUN_SCRIPT=$(FRINGE_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 finish: eco
