@@ -56,7 +56,7 @@ The plan was reviewed by reading, before design work, against the requirements. 
      - Macro input hold binds at the slow corner (about 1.0 ns on DIN), so delay sized at the fast corner misses there.
      - minor
      - Hold repaired at both corners, including the enables, with about two delay cells budgeted per macro input.
-     - Hold at both corners in the sign-off run signoff-1: every macro input met hold at the slow and fast corners. The one hold miss of that run (0.7 ps) is a scan input port path.
+     - Hold at both corners in the sign-off runs. In signoff-1 every macro input met hold at the slow and fast corners and the one miss (0.7 ps) was a scan input port path; signoff-3 missed by 39 ps at one macro data input at the slow corner, which led to the ECO's hold buffers; in signoff-6, on the release layout, hold is met at every corner in both modes (+0.049 ns).
    * - R10
      - The plan's pin table gives 40 north pins, and the top macros leave only the west part of the north edge for them.
      - minor

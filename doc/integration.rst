@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The array calibration processor carries six fringe search engines, one per baseline of the four-antenna array. All six are copies of one hard block, ``fringe_engine``, hardened flat on IHP SG13G2 with its own power grid, clock trees and scan chains, so they share one GDS, one abstract and one set of timing models. Samples come in on the west edge from the delay-model formatter, reports leave on the east edge towards the solution block, and the register ring, clocks, resets and scan sit on the north edge. The specification (*Fringe search engine*) describes the inside of the block, and *Interface and behaviour* gives the behaviour at its ports. Figures measured on a layout are given in tables, or in a sentence of their own, with the run that measured them. The runs named here (signoff-3 and the clock report on its parasitics) measured the layout of version 1.0.
+The array calibration processor carries six fringe search engines, one per baseline of the four-antenna array. All six are copies of one hard block, ``fringe_engine``, hardened flat on IHP SG13G2 with its own power grid, clock trees and scan chains, so they share one GDS, one abstract and one set of timing models. Samples come in on the west edge from the delay-model formatter, reports leave on the east edge towards the solution block, and the register ring, clocks, resets and scan sit on the north edge. The specification (*Fringe search engine*) describes the inside of the block, and *Interface and behaviour* gives the behaviour at its ports. Figures measured on a layout are given in tables, or in a sentence of their own, with the run that measured them. The runs named here (signoff-6 and the clock report on its parasitics) measured the layout of version 1.0, and views-3 built its views.
 
 Abstract
 --------
@@ -86,17 +86,17 @@ The static drop of the block was measured with the supply held at its TopMetal1 
    * - ``VDD``
      - 0.94 mV (0.08%)
      - 35.06 mV (2.92%)
-     - signoff-3
+     - signoff-6
    * - ``VSS``
-     - 0.72 mV (0.06%)
-     - 35.28 mV (2.94%)
-     - signoff-3
+     - 0.70 mV (0.06%)
+     - 35.30 mV (2.94%)
+     - signoff-6
    * - Power of one engine, typical corner, bench workload
-     - 89.3 mW
+     - 89.2 mW
      -
-     - signoff-3
+     - signoff-6
 
-Six engines draw about 0.54 W at the typical corner on that workload (six times the figure of signoff-3).
+Six engines draw about 0.54 W at the typical corner on that workload (six times the figure of signoff-6).
 
 Clocks
 ------
@@ -113,24 +113,24 @@ Clocks
      - Run
    * - ``core_clk``
      - slow (1.08 V, 125 C)
-     - 1.878 / 2.265 / 2.703
-     - 0.825
-     - signoff-3
+     - 2.011 / 2.292 / 2.940
+     - 0.929
+     - signoff-6
    * - ``ring_clk``
      - slow (1.08 V, 125 C)
-     - 0.714 / 0.989 / 1.223
-     - 0.509
-     - signoff-3
+     - 0.847 / 0.992 / 1.209
+     - 0.361
+     - signoff-6
    * - ``core_clk``
      - fast (1.32 V, -40 C)
-     - 0.816 / 0.999 / 1.264
-     - 0.447
-     - signoff-3
+     - 0.867 / 1.008 / 1.300
+     - 0.434
+     - signoff-6
    * - ``ring_clk``
      - fast (1.32 V, -40 C)
-     - 0.313 / 0.459 / 0.622
-     - 0.309
-     - signoff-3
+     - 0.363 / 0.456 / 0.600
+     - 0.237
+     - signoff-6
 
 The typical corner was not reported. The block's port budgets count from the mean arrival of the clock at its flops, not from the clock pin. The chip must therefore balance the clock at each engine's pin plus the engine's mean insertion against the clock at the neighbours' registers: the formatter for ``station_*``, the solution block for ``result_*``, and the adjacent engines and the ring controller for ``ring_*``. The Liberty views carry the insertion delay in their clock arcs, so the chip's timing with those views sees it without further setup.
 
@@ -203,12 +203,12 @@ Every flop is a mux-D scan flop, and every scan pin has a buffer of its own at t
      - ``core_clk``
      - 915 or 916 (7,326 in all)
      - 45.8 us
-     - signoff-3
+     - signoff-6
    * - ``scan_ring_in`` to ``scan_ring_out``
      - ``ring_clk``
      - 337
      - 16.9 us
-     - signoff-3
+     - signoff-6
 
 The chip's test access drives ``scan_enable`` and ``test_mode`` to all six engines and shifts both clocks at 20 MHz (50 ns). ``scan_enable`` serves both domains and opens every clock gate. ``test_mode`` is static for the whole test and bypasses the reset synchronisers, so ``core_rst_n`` and ``ring_rst_n`` reach the flops directly and must be held high while shifting. The chip can bring out all 54 chains or join chains of the same domain across engines. A joined chain needs a lockup latch where it passes from one engine to another whose clock is not balanced with it, and wherever it passes between ``ring_clk`` and ``core_clk``.
 
@@ -245,7 +245,7 @@ Resets and modes
 Antennas and keep-outs
 ----------------------
 
-The block's own nets pass the antenna check up to its pins (0 nets over the ratio in signoff-3). The chip's wire to a pin is the chip's to check. The LEF abstract carries ``ANTENNAGATEAREA`` on each input pin (the gate area that the pin reaches inside the block) and ``ANTENNADIFFAREA`` on each output pin (the driver's diffusion), which the chip's router and antenna check use for the wires they add. A long chip wire to an input may need a diode on the chip's side.
+The block's own nets pass the antenna check up to its pins (0 nets over the ratio in signoff-6). The chip's wire to a pin is the chip's to check. The LEF abstract carries ``ANTENNAGATEAREA`` on each input pin (the gate area that the pin reaches inside the block) and ``ANTENNADIFFAREA`` on each output pin (the driver's diffusion), which the chip's router and antenna check use for the wires they add. A long chip wire to an input may need a diode on the chip's side.
 
 The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid. The abstract obstructs Metal1 to TopMetal1 over the whole block, except the pins, so the chip may cross the block only on TopMetal2, which is left to the chip for its straps and wide routes. The chip places no cells inside the outline, and must leave room outside each pin edge to reach the pins on Metal2 (north) and Metal3 (east and west).
 

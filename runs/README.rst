@@ -216,6 +216,46 @@ Each row is one run that decided something. Figures come from the run's own repo
      - 0 (router); DRC not run
      - 4.19 mm2 die
      - ``route-6.rst``
+   * - eco-7
+     - fc996e0
+     - ECO only, on route-6's routed database
+     - -0.316 routed, +0.092 after the ECO
+     - -0.90 routed, 0 after
+     - -0.053 routed, +0.048 after
+     - 0
+     - 0 (router)
+     - 4.19 mm2 die
+     - ``release-1.rst``
+   * - release-1, signoff-5
+     - 2ae7191 (to detailed route), fc996e0 (ECO, GDS)
+     - clean checkout to GDS; timing and layout groups
+     - -0.351 routed, +0.077 after the ECO
+     - -1.02 routed, 0 after
+     - -0.014 routed, +0.049 after
+     - 0
+     - 0 (router)
+     - 4.19 mm2 die
+     - ``release-1.rst``
+   * - signoff-6
+     - e9544e4
+     - whole sign-off run on release-1
+     - +0.077
+     - 0
+     - +0.049
+     - 0
+     - 0 (DRC, 862 rules)
+     - 4.19 mm2 die
+     - ``release-1.rst``
+   * - views-3
+     - e9544e4
+     - hand-off views of release-1
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``views-3.rst``
 
 Status
 ------
@@ -223,3 +263,4 @@ Status
 - The RTL was frozen at f004a4b, then at faa50d6 (``LAGS`` = 24, the banks' registers kept apart), with the outline drawn again.
 - route-5 and eco-5, with wire estimates at sign-off's scaling, reached setup -0.027 ns at 2 endpoints on extracted parasitics, against -0.492 ns before the second freeze.
 - signoff-3 is the whole run on that layout. Its misses stand in ``signoff/pending``. The fixes that followed it (leaf buffers for flops on trunk nets, macro clock buffers, ECO hold buffers, a closing slew round) were run on route-6 and eco-6.
+- release-1 is the release run from a clean checkout, with two targeted ECO repairs (slew and capacitance on the extracted wires, a delayed capture clock for setup misses) and the macro clock climb of eight levels. signoff-6, the whole run on its layout, ended SIGNOFF PASS, and ``signoff/pending`` was removed.
