@@ -80,7 +80,7 @@ signoff-6
          constrained (19 of 19), sdc (21 of 21), macros (7 of 7), gatesim (24 of 24),
          power, routing, ir, mutants, rtl, lvs (10 of 10), drc (3 of 3), goals (8 of 8)
    N/A   rebuilt, frozen, levels, faults, record (written, not compared)
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (nothing to compare outside the project's folder)
    SIGNOFF PASS fringe_engine: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 The clone lies outside the project's folder, so the lock check had nothing to compare there; ``signoff run signoff/fringe_engine.toml --only lock`` in the working checkout passed (2 of 2 items). Figures: setup +0.077 ns and hold +0.049 ns over 46,876 timed endpoints; IR drop 0.078% on VDD (0.94 mV) and 0.059% on VSS (0.70 mV); 89.21 mW at the typical corner on the bench's workload run; coverage 99.3% of lines and 98.4% of branches; mutants 29 of 30 and 17 of 20 caught; 0 antenna nets; DRC with 862 KLayout rules and LVS clean. DRC left the macros as black boxes and did not check density.
