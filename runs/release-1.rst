@@ -86,3 +86,8 @@ signoff-6
 The clone lies outside the project's folder, so the lock check had nothing to compare there; ``signoff run signoff/fringe_engine.toml --only lock`` in the working checkout passed (2 of 2 items). Figures: setup +0.077 ns and hold +0.049 ns over 46,876 timed endpoints; IR drop 0.078% on VDD (0.94 mV) and 0.059% on VSS (0.70 mV); 89.21 mW at the typical corner on the bench's workload run; coverage 99.3% of lines and 98.4% of branches; mutants 29 of 30 and 17 of 20 caught; 0 antenna nets; DRC with 862 KLayout rules and LVS clean. DRC left the macros as black boxes and did not check density.
 
 The project's own checks beside it (``scripts/signoff.sh``) passed: the scan shift through all nine chains of the final netlist, the four-state reset check, the floorplan check, the bank register check, and the clock report on signoff-6's parasitics, with the figures of signoff-5. ``make check-withdrawn`` in the clone passed on the build (141 files).
+
+signoff-7
+---------
+
+``signoff run signoff/fringe_engine.toml --release -j 8 --out build/signoff/release -D results=<the clone's build>/flow/results/ihp-sg13g2/fringe_engine/base`` in the working checkout at commit 73ad331, on the same layout, after signoff-6 had written ``runs/signoff.csv``. It ended ``SIGNOFF PASS fringe_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults``, with the lock check (2 of 2) and the record check (17 of 17 figures within 2% of the record) passing, in about 48 minutes; DRC took 1,010 s here against 7,930 s in signoff-6, which ran beside the own checks and the views.
