@@ -74,3 +74,9 @@ max = 5
 [[goal]]
 figure = "bench_report_latency_cycles"
 max = 16383
+
+# Outline fixed at RTL freeze: 1.5 to 1 at 52% of the synthesized area
+[[goal]]
+figure = "die_area_um2"
+min = 4184000
+max = 4186500

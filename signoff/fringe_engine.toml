@@ -88,12 +88,8 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through its reset_sync"
 
-# Outline fixed at RTL freeze: 1.5 to 1 at 52% of the synthesized area
-[[goal]]
-figure = "die_area_um2"
-min = 4184000
-max = 4186500
-
+# Core outline fixed at RTL freeze: 1.5 to 1 at 52% of the synthesized area
+# (the die outline is a goal of the specification's limits)
 [[goal]]
 figure = "core_area_um2"
 min = 4094000
