@@ -8,12 +8,14 @@ cd "$(dirname "$0")/.."
 threads=${FLOW_THREADS:-8}
 results=build/flow/results/ihp-sg13g2/fringe_engine/base
 failed=0
+steps=0
 start=$(date +%s)
 
 run() {
     local name=$1
     shift
     echo "== $name: $*"
+    steps=$((steps + 1))
     if "$@"; then
         echo "PASS $name"
     else
@@ -37,12 +39,14 @@ signoff run signoff/fringe_engine.toml -j "$threads" --record --out build/signof
     >build/logs/signoff.log 2>&1 &
 command=$!
 
-run scan_shift python3 scripts/scan_shift.py --netlist "$results/6_final.v" --chains "$results/3_scan_chains.txt"
-run reset_xcheck python3 scripts/reset_xcheck.py
-run floorplan make check-floorplan
-run bank_registers make check-bank-registers
+# The own checks are listed in the Makefile (own-checks-layout and
+# own-checks-signoff), read when each list starts.
+for check in $(make -s list-own-checks-layout); do
+    run "$check" make "$check"
+done
 
 echo "== signoff: waiting for the sign-off command (log build/logs/signoff.log)"
+steps=$((steps + 1))
 if wait $command; then
     echo "PASS signoff"
 else
@@ -51,10 +55,12 @@ else
 fi
 tail -3 build/logs/signoff.log
 
-# The clock report reads the command's extracted parasitics
-run clock_trees make clock-report
+# Checks that read the command's results (extracted parasitics, supply currents)
+for check in $(make -s list-own-checks-signoff); do
+    run "$check" make "$check"
+done
 
 end=$(date +%s)
 echo "signoff.sh: flow $(( (flow_done - start) / 60 )) min, checks $(( (end - flow_done) / 60 )) min"
-echo "signoff.sh: $failed of 7 steps failed"
+echo "signoff.sh: $failed of $steps steps failed"
 [ "$failed" -eq 0 ]
