@@ -3,7 +3,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/fringe_engine.toml
 PYTHON ?= python3
 
-.PHONY: all test ci cases model-test bench mutants early signoff clean list-own-checks-layout list-own-checks-signoff scan-shift-final reset-xcheck
+.PHONY: all test ci cases model-test bench mutants early signoff clean list-own-checks-layout list-own-checks-signoff scan-shift-final reset-xcheck chip-feeds stage-hashes
 
 all: test
 
@@ -51,6 +51,22 @@ scan-shift-final:
 
 reset-xcheck:
 	$(PYTHON) scripts/reset_xcheck.py
+
+# The chip's TopMetal2 straps that feed the block, as sign-off's power sources
+FEED_PITCH ?= 200
+FEED_WIDTH ?= 10
+FEED_FIRST_VDD ?= 50
+FEED_FIRST_VSS ?= 150
+FEEDS ?= signoff/chip_feeds.toml
+
+chip-feeds: floorplan
+	ODB=$(FLOW_RESULTS)/2_floorplan.odb FEEDS=$(FEEDS) FEED_PITCH=$(FEED_PITCH) FEED_WIDTH=$(FEED_WIDTH) \
+	  FEED_FIRST_VDD=$(FEED_FIRST_VDD) FEED_FIRST_VSS=$(FEED_FIRST_VSS) \
+	  openroad -no_splash -exit scripts/chip_feeds.tcl
+
+# Content hashes of the flow's results, to compare two builds
+stage-hashes:
+	$(PYTHON) scripts/stage_hashes.py $(FLOW_RESULTS) --out build/stage_hashes.txt
 
 clean:
 	rm -rf build/signoff build/flow

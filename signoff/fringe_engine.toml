@@ -1,4 +1,5 @@
-include = "signoff/fringe_engine.limits.toml"
+# The chip feeds the block at its TopMetal2 straps (make chip-feeds)
+include = ["signoff/fringe_engine.limits.toml", "signoff/chip_feeds.toml"]
 design = "design.json"
 
 # A flat block of 80,000 cells: every tool gets twice its time-out
