@@ -3,7 +3,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/fringe_engine.toml
 PYTHON ?= python3
 
-.PHONY: all test ci cases model-test bench mutants early signoff clean list-own-checks-layout list-own-checks-signoff scan-shift-final reset-xcheck chip-feeds stage-hashes
+.PHONY: all test ci cases model-test bench ring6 mutants early signoff clean list-own-checks-layout list-own-checks-signoff scan-shift-final reset-xcheck chip-feeds stage-hashes
 
 all: test
 
@@ -17,6 +17,10 @@ model-test:
 # RTL testbench under sign-off
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# Six engines on one ring, a broadcast restart at many phases against the strobe
+ring6:
+	bash tests/test_ring6.sh
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants

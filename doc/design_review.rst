@@ -81,7 +81,7 @@ The plan was reviewed by reading, before design work, against the requirements. 
      - A broadcast restart passes the six engines in series, about 200 ns apart, so a strobe can fall between the first and the last engine and their planes stay one period apart.
      - serious
      - The first engine holds the packet until just after a strobe, then sends it on marked aligned. All engines restart at the next strobe.
-     - Bench run ``restart`` (a single engine holding the packet until a strobe). Six engines in series are not simulated.
+     - Bench run ``restart`` (a single engine holding the packet until a strobe), and the six-engine ring testbench (``make ring6``, in CI). It joins six RTL engines in series on one ring with one station stream and asynchronous core and ring clocks, and sends one broadcast restart a run. Its 23 phases place the check byte at engine 0 from 4.3 us before to 2 us after a strobe, 0.5 ns either side of it included, with the aligned bit clear (16 phases) and set (7). Every report of every engine must equal the reference model's, with the restart at the strobe that the interface gives, and all six must restart at one strobe. All six restarted at one strobe in every phase. With the aligned bit clear, a check byte that arrives less than about 50 ns before a strobe is released only by the next strobe, one period later than the interface gives, so five phases fail and stand as the listed miss ``ring6_hold``.
    * - S2
      - Halving each FFT stage lets a twiddled difference reach 46,340, which wraps in 16 bits and can give a false peak.
      - serious
