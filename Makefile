@@ -3,7 +3,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/fringe_engine.toml
 PYTHON ?= python3
 
-.PHONY: all test ci cases model-test bench ring6 mutants early signoff clean list-own-checks-layout list-own-checks-signoff scan-shift-final reset-xcheck chip-feeds stage-hashes
+.PHONY: all test ci cases model-test bench ring6 mutants early signoff clean list-own-checks-layout list-own-checks-signoff scan-shift-final reset-xcheck chip-feeds check-em stage-hashes
 
 all: test
 
@@ -42,7 +42,7 @@ signoff:
 # The project's own checks that scripts/signoff.sh runs: the first list beside
 # the sign-off command, the second on its results.
 OWN_CHECKS_LAYOUT := scan-shift-final reset-xcheck check-floorplan check-bank-registers
-OWN_CHECKS_SIGNOFF := clock-report
+OWN_CHECKS_SIGNOFF := clock-report check-em
 
 list-own-checks-layout:
 	@echo $(OWN_CHECKS_LAYOUT)
@@ -67,6 +67,15 @@ chip-feeds: floorplan
 	ODB=$(FLOW_RESULTS)/2_floorplan.odb FEEDS=$(FEEDS) FEED_PITCH=$(FEED_PITCH) FEED_WIDTH=$(FEED_WIDTH) \
 	  FEED_FIRST_VDD=$(FEED_FIRST_VDD) FEED_FIRST_VSS=$(FEED_FIRST_VSS) \
 	  openroad -no_splash -exit scripts/chip_feeds.tcl
+
+# DC electromigration of the supply grid, on the currents of sign-off's IR check
+EM_ODB ?= $(FLOW_RESULTS)/6_final.odb
+EM_IR ?= build/signoff/fringe_engine/ir
+EM_OUT ?= build/em/final
+
+check-em:
+	$(PYTHON) scripts/check_em.py --odb $(EM_ODB) --ir $(EM_IR) \
+	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef --out $(EM_OUT)
 
 # Content hashes of the flow's results, to compare two builds
 stage-hashes:

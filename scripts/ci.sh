@@ -48,7 +48,6 @@ step pytest python3 -m pytest -q tests
 step test_withdrawn sh tests/test_withdrawn.sh
 step test_bank_registers sh tests/test_bank_registers.sh
 step reset_xcheck sh tests/test_reset_xcheck.sh
-step test_em sh tests/test_em.sh
 
 # Six engines on one ring
 step ring6 bash tests/test_ring6.sh $(grep -v -e '^clear_before_45 ' -e '^clear_before_40 ' -e '^clear_before_20 ' \
@@ -59,6 +58,7 @@ miss ring6_hold bash tests/test_ring6.sh clear_before_45 clear_before_40 clear_b
 step flow_place make place
 step signoff_early make early
 step test_floorplan sh tests/test_floorplan.sh
+step test_em sh tests/test_em.sh
 step test_gate sh tests/test_gate.sh
 step withdrawn_in_build make check-withdrawn
 step bank_registers make check-bank-registers
