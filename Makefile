@@ -3,7 +3,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/fringe_engine.toml
 PYTHON ?= python3
 
-.PHONY: all test ci cases model-test bench ring6 mutants early signoff clean list-own-checks-layout list-own-checks-signoff scan-shift-final reset-xcheck chip-feeds check-em stage-hashes
+.PHONY: all test ci cases model-test bench ring6 mutants early signoff clean list-own-checks-layout list-own-checks-signoff scan-shift-final reset-xcheck chip-feeds check-em stage-hashes exceptions
 
 all: test
 
@@ -76,6 +76,22 @@ EM_OUT ?= build/em/final
 check-em:
 	$(PYTHON) scripts/check_em.py --odb $(EM_ODB) --ir $(EM_IR) \
 	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef --out $(EM_OUT)
+
+# Endpoints under each timing exception, one openroad session a mode
+EXCEPTIONS_ODB ?= $(FLOW_RESULTS)/6_final.odb
+EXCEPTIONS_SDC ?= $(addprefix constraints/,fringe_engine_func.sdc fringe_engine_shift.sdc fringe_engine_flow.sdc)
+EXCEPTIONS_REPORTS := $(FRINGE_ROOT)/build/exceptions
+
+exceptions: memories
+	mkdir -p $(EXCEPTIONS_REPORTS)
+	cd $(FRINGE_ROOT) && libs="$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" && \
+	for sdc in $(EXCEPTIONS_SDC); do \
+	  name=$$(basename $$sdc .sdc); \
+	  ODB=$(EXCEPTIONS_ODB) LIBS="$$libs" SDC=$$sdc REPORT=$(EXCEPTIONS_REPORTS)/$$name.txt \
+	    openroad -no_splash -threads 2 -exit scripts/count_exceptions.tcl >$(EXCEPTIONS_REPORTS)/$$name.log 2>&1 || \
+	    { grep -v STA-1010 $(EXCEPTIONS_REPORTS)/$$name.log | tail -3; exit 1; }; \
+	  cat $(EXCEPTIONS_REPORTS)/$$name.txt; \
+	done
 
 # Content hashes of the flow's results, to compare two builds
 stage-hashes:

@@ -98,6 +98,110 @@ Every clock-domain crossing goes through ``sync_cell``: the settings request and
 
 Clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``) stop the FFT engines, peak search and fit while no drain runs, the report registers while no beat is pending, and the core's configuration registers between updates. ``scan_enable`` opens every gate.
 
+Timing exceptions
+-----------------
+
+Apart from clocks and port budgets, the constraints hold three kinds of exception: case values on ``scan_enable`` and ``test_mode`` that set the mode, a bound and a hold waiver on the two reset pins, and a bound and a hold waiver in each direction between ``core_clk`` and ``ring_clk``. There is no multicycle path, clock group or disabled arc, so every other path is timed at its clock's period. The sign-off modes are ``func`` and ``shift``. The flow's own constraints (``flow`` below) are those of ``func`` with ``scan_enable`` left free.
+
+The endpoints were counted by ``scripts/count_exceptions.tcl`` on the placed database (``3_place.odb``, scan chains stitched, no clock tree yet) of run rebuild-1, with the slow-corner Liberty of the cells and macros. For each exception the script gives the timer the exception's own ``-from``, ``-through`` and ``-to`` objects and counts the distinct ends of the paths they select. A false path is lifted while its paths are counted, and so is a case value, whose count is every endpoint reached from its port. Where two exceptions select the same path, both count it. The script fails when a pattern in the constraints matches nothing or an exception covers no endpoint.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Timing endpoints
+     - With a timed path
+   * - ``func``
+     - 31,305
+     - 23,439
+   * - ``shift``
+     - 31,305
+     - 23,437
+   * - ``flow``
+     - 38,981
+     - 31,115
+
+The endpoints without a timed path are open outputs: ``Q_N`` of 7,610 flops and ``B_DOUT`` of the macros' write ports (256). In ``shift`` the two synchroniser outputs (``u_core_reset.stage2``, ``u_ring_reset.stage2``) also end untimed at the bypass gates, which ``test_mode`` = 1 switches to the pins. The ``SCE`` pins of the 7,663 scan flops and 13 clock gates are endpoints only in ``flow``, because the other modes hold ``scan_enable`` constant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 20 28 14 18
+
+   * - Exception
+     - Modes
+     - SDC line
+     - Endpoints covered
+     - Reason
+     - Proof or check
+   * - Scan enable off
+     - ``func``
+     - ``fringe_engine_func.sdc`` line 10: ``set_case_analysis 0 [get_ports scan_enable]``
+     - 7,676 ``*/SCE``, every scan flop and clock gate: ``u_product_array.*`` 3,296, ``u_bank[*].*`` 2,044, ``u_peak_search.*`` 486, ``u_result_stream.*`` 458 and 1,392 in ten other units
+     - Scan enable is low in functional operation.
+     - None in sign-off. Both sign-off modes hold ``scan_enable`` constant, so its paths to ``SCE`` are timed only by the flow's constraints, at 8.533 ns during implementation. The shift paths into ``SCD`` stay timed here.
+   * - Scan enable on
+     - ``shift``
+     - ``fringe_engine_shift.sdc`` line 10: ``set_case_analysis 1 [get_ports scan_enable]``
+     - The same 7,676 ``*/SCE``
+     - Shift holds scan enable high for the whole test.
+     - None in sign-off, as for scan enable off. The functional ``D`` paths stay timed here.
+   * - Reset bypass off
+     - ``func``, ``flow``
+     - ``fringe_engine_func.sdc`` line 11 and ``fringe_engine_flow.sdc`` line 13: ``set_case_analysis 0 [get_ports test_mode]``
+     - 7,659: ``*/RESET_B`` of 7,584 flops, and 75 ``D`` pins that take a synchronised reset as data (``u_result_stream.*`` 65, ``u_ring.*`` 8, ``u_station.*`` 2)
+     - The resets come from their synchronisers in functional operation.
+     - ``test_mode`` is static for a whole test (Integration notes, Scan), so its own paths need no timing. The bypass from the reset pins is timed in ``shift``.
+   * - Reset bypass on
+     - ``shift``
+     - ``fringe_engine_shift.sdc`` line 11: ``set_case_analysis 1 [get_ports test_mode]``
+     - The same 7,659
+     - Scan test drives the resets straight from the pins.
+     - Static port, as above. The synchronised resets are timed in ``func``.
+   * - Core reset bound
+     - all
+     - ``resets.sdc`` line 8: ``set_max_delay -ignore_clock_latency -from [get_ports core_rst_n]``, half the core period
+     - ``func``, ``flow``: 3, ``u_core_reset.stage1/RESET_B``, ``u_core_reset.stage2/RESET_B`` and the bypass gate input ``_*_/A_N``, where ``test_mode`` = 0 stops the path. ``shift``: 7,328, ``*/RESET_B`` of 7,261 flops and 67 ``D`` pins
+     - The reset is asserted asynchronously, so only the wire to the reset pins is bounded.
+     - A bound below the period (4.27 ns, 25 ns in ``shift``) hides no path.
+   * - Ring reset bound
+     - all
+     - ``resets.sdc`` line 9: as line 8 for ``ring_rst_n``
+     - ``func``, ``flow``: 3, ``u_ring_reset.stage1/RESET_B``, ``u_ring_reset.stage2/RESET_B`` and the bypass gate input. ``shift``: 335, ``*/RESET_B`` of 327 flops and ``u_ring.*/D`` (8)
+     - As for the core reset.
+     - A bound below the period (20 ns, 25 ns in ``shift``).
+   * - Reset hold waiver
+     - all
+     - ``resets.sdc`` line 12: ``set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]``
+     - ``func``, ``flow``: 4, ``RESET_B`` of ``u_core_reset.stage1`` and ``stage2`` (inside ``core_clk``) and of ``u_ring_reset.stage1`` and ``stage2`` (inside ``ring_clk``). ``shift``: 7,661, ``*/RESET_B`` of 7,586 flops and the 75 ``D`` pins
+     - Release is synchronised inside, so the pin has no hold relation to the clock.
+     - ``func``, ``flow``: the proof below, and the testbench's beat and status checks in the ``reset_release`` and ``resets`` cases. ``shift``: both resets are held high while shifting (Integration notes, Scan), as in the scan shift simulation. No check covers the chip's test program.
+   * - Crossing bound, core to ring
+     - all
+     - ``crossings.sdc`` line 7: ``set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]``, the faster period
+     - ``func``, ``shift``: 42, ``stage1/D`` of ``u_config_sync.u_acknowledge_sync``, ``u_restart_acknowledge_sync``, ``u_want_sync``, ``u_status_sync.u_snapshot_acknowledge_sync`` and ``u_strobe_seen_sync``, ``u_status_sync.status_ring[*]/D`` (35), and ``RESET_B`` of ``u_status_sync.u_core_running_sync.stage1`` and ``.q``. ``flow``: 379, these and the ``SCE`` pins of the 337 ``ring_clk`` flops, whose ``scan_enable`` input delay is on ``core_clk``
+     - The clocks are asynchronous. The bound keeps the skew between held bits within one cycle of the faster clock.
+     - Between clocks. Sign-off's crossing check judges each one against its scheme (synchroniser, qualified word, reset).
+   * - Crossing bound, ring to core
+     - all
+     - ``crossings.sdc`` line 8: as line 7 from ``ring_clk`` to ``core_clk``
+     - 108 in every mode: ``u_config_sync.pending_set[*]/D`` (104) and ``stage1/D`` of ``u_config_sync.u_request_sync``, ``u_restart_request_sync``, ``u_status_sync.u_snapshot_request_sync`` and ``u_watch_sync``
+     - As line 7.
+     - Between clocks, as line 7.
+   * - Crossing hold waiver, core to ring
+     - all
+     - ``crossings.sdc`` line 11: ``set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]``
+     - The endpoints of line 7: 42 in ``func``, 379 in ``flow``, 40 in ``shift``, where the two reset pins of ``u_core_running_sync`` are reached from ``core_rst_n`` and fall under the reset hold waiver
+     - The clocks have no phase relation.
+     - Between clocks, as line 7.
+   * - Crossing hold waiver, ring to core
+     - all
+     - ``crossings.sdc`` line 12: as line 11 from ``ring_clk`` to ``core_clk``
+     - The 108 endpoints of line 8, in every mode
+     - As line 11.
+     - Between clocks, as line 7.
+
+The reset hold waiver is the only false path inside one clock, because each reset pin is timed against its own domain's clock. In functional operation it covers the four synchroniser flops alone. Both stages are cleared by the pin, and after release ``stage1`` loads 1 and ``stage2`` loads ``stage1``. A release that misses the removal time of ``stage1`` leaves it low, or metastable, for one cycle, which ``stage2`` resolves as in any two-flop synchroniser. ``stage2`` samples the value that ``stage1`` held before the release, which is 0, so its own removal time cannot change its output. At worst the block therefore leaves reset one cycle later, which the interface document allows (Interface and behaviour, Resets). The ``reset_release`` and ``resets`` cases place strobes and valid words in the first cycles after a release, and the testbench compares every taken beat with the reference model in cycle and data, and the status outputs in every cycle.
+
 Timing budgets
 --------------
 
