@@ -103,7 +103,7 @@ Timing exceptions
 
 Apart from clocks and port budgets, the constraints hold three kinds of exception: case values on ``scan_enable`` and ``test_mode`` that set the mode, a bound and a hold waiver on the two reset pins, and a bound and a hold waiver in each direction between ``core_clk`` and ``ring_clk``. There is no multicycle path, clock group or disabled arc, so every other path is timed at its clock's period. The sign-off modes are ``func`` and ``shift``. The flow's own constraints (``flow`` below) are those of ``func`` with ``scan_enable`` left free.
 
-The endpoints were counted by ``scripts/count_exceptions.tcl`` on the placed database (``3_place.odb``, scan chains stitched, no clock tree yet) of run rebuild-1, with the slow-corner Liberty of the cells and macros. For each exception the script gives the timer the exception's own ``-from``, ``-through`` and ``-to`` objects and counts the distinct ends of the paths they select. A false path is lifted while its paths are counted, and so is a case value, whose count is every endpoint reached from its port. Where two exceptions select the same path, both count it. The script fails when a pattern in the constraints matches nothing or an exception covers no endpoint.
+The endpoints were counted by ``scripts/count_exceptions.tcl`` on the final database of run release-2 (``make exceptions``), with the slow-corner Liberty of the cells and macros. For each exception the script gives the timer the exception's own ``-from``, ``-through`` and ``-to`` objects and counts the distinct ends of the paths they select. A false path is lifted while its paths are counted, and so is a case value, whose count is every endpoint reached from its port. Where two exceptions select the same path, both count it. The script fails when a pattern in the constraints matches nothing or an exception covers no endpoint.
 
 .. list-table::
    :header-rows: 1
@@ -112,16 +112,16 @@ The endpoints were counted by ``scripts/count_exceptions.tcl`` on the placed dat
      - Timing endpoints
      - With a timed path
    * - ``func``
-     - 31,305
+     - 31,720
      - 23,439
    * - ``shift``
-     - 31,305
+     - 31,720
      - 23,437
    * - ``flow``
-     - 38,981
+     - 39,412
      - 31,115
 
-The endpoints without a timed path are open outputs: ``Q_N`` of 7,610 flops and ``B_DOUT`` of the macros' write ports (256). In ``shift`` the two synchroniser outputs (``u_core_reset.stage2``, ``u_ring_reset.stage2``) also end untimed at the bypass gates, which ``test_mode`` = 1 switches to the pins. The ``SCE`` pins of the 7,663 scan flops and 13 clock gates are endpoints only in ``flow``, because the other modes hold ``scan_enable`` constant.
+The endpoints without a timed path are open outputs and the inputs of cells that drive nothing: ``Q_N`` of 7,610 flops, ``B_DOUT`` of the macros' write ports (256), the 341 dummy loads that the tree builder hangs on clock nets to balance them (``clkload*``, inverters with an open output) and 74 input pins named ``A`` (the diodes of antenna repair among them; the cells were not listed one by one). The placed database of run rebuild-1 gave the same counts of timed endpoints and of endpoints under each exception. In ``shift`` the two synchroniser outputs (``u_core_reset.stage2``, ``u_ring_reset.stage2``) also end untimed at the bypass gates, which ``test_mode`` = 1 switches to the pins. The ``SCE`` pins of the 7,663 scan flops and 13 clock gates are endpoints only in ``flow``, because the other modes hold ``scan_enable`` constant.
 
 .. list-table::
    :header-rows: 1
