@@ -3,7 +3,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/fringe_engine.toml
 PYTHON ?= python3
 
-.PHONY: all test ci cases model-test bench ring6 mutants early signoff clean list-own-checks-layout list-own-checks-signoff scan-shift-final reset-xcheck chip-feeds check-em stage-hashes exceptions
+.PHONY: all test ci cases model-test bench ring6 mutants early signoff clean list-own-checks-layout list-own-checks-signoff scan-shift-final reset-xcheck chip-feeds check-em stage-hashes exceptions scan-enable-timing
 
 all: test
 
@@ -42,7 +42,7 @@ signoff:
 # The project's own checks that scripts/signoff.sh runs: the first list beside
 # the sign-off command, the second on its results.
 OWN_CHECKS_LAYOUT := scan-shift-final reset-xcheck check-floorplan check-bank-registers
-OWN_CHECKS_SIGNOFF := clock-report check-em
+OWN_CHECKS_SIGNOFF := clock-report check-em scan-enable-timing
 
 list-own-checks-layout:
 	@echo $(OWN_CHECKS_LAYOUT)
@@ -92,6 +92,19 @@ exceptions: memories
 	    { grep -v STA-1010 $(EXCEPTIONS_REPORTS)/$$name.log | tail -3; exit 1; }; \
 	  cat $(EXCEPTIONS_REPORTS)/$$name.txt; \
 	done
+
+# Scan enable paths at the shift clock, which both sign-off modes hold constant
+SCAN_ENABLE_REPORTS := build/scan_enable
+
+scan-enable-timing:
+	mkdir -p $(SCAN_ENABLE_REPORTS)
+	ok=0; for corner in slow fast; do \
+	  case $$corner in slow) spef=slow_1p08V_125C;; fast) spef=fast_1p32V_m40C;; esac; \
+	  ODB=$(FLOW_RESULTS)/6_final.odb CORNER=$$corner SPEF=$(SIGNOFF_PARASITICS)/$$spef.spef \
+	    REPORT=$(SCAN_ENABLE_REPORTS)/$$corner.txt openroad -no_splash -threads 2 -exit scripts/scan_enable_timing.tcl \
+	    >$(SCAN_ENABLE_REPORTS)/$$corner.log 2>&1 || ok=1; \
+	  cat $(SCAN_ENABLE_REPORTS)/$$corner.txt 2>/dev/null || { tail -3 $(SCAN_ENABLE_REPORTS)/$$corner.log; ok=1; }; \
+	done; exit $$ok
 
 # Content hashes of the flow's results, to compare two builds
 stage-hashes:

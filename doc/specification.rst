@@ -138,13 +138,13 @@ The endpoints without a timed path are open outputs and the inputs of cells that
      - ``fringe_engine_func.sdc`` line 10: ``set_case_analysis 0 [get_ports scan_enable]``
      - 7,676 ``*/SCE``, every scan flop and clock gate: ``u_product_array.*`` 3,296, ``u_bank[*].*`` 2,044, ``u_peak_search.*`` 486, ``u_result_stream.*`` 458 and 1,392 in ten other units
      - Scan enable is low in functional operation.
-     - None in sign-off. Both sign-off modes hold ``scan_enable`` constant, so its paths to ``SCE`` are timed only by the flow's constraints, at 8.533 ns during implementation. The shift paths into ``SCD`` stay timed here.
+     - Not in sign-off, since both sign-off modes hold ``scan_enable`` constant. The own check ``make scan-enable-timing`` times its paths to ``SCE`` and the clock gates at the 50 ns shift clock on sign-off's parasitics, at the slow and fast corners, and ``make signoff`` runs it. The flow's constraints also time them at 8.533 ns during implementation. The shift paths into ``SCD`` stay timed here.
    * - Scan enable on
      - ``shift``
      - ``fringe_engine_shift.sdc`` line 10: ``set_case_analysis 1 [get_ports scan_enable]``
      - The same 7,676 ``*/SCE``
      - Shift holds scan enable high for the whole test.
-     - None in sign-off, as for scan enable off. The functional ``D`` paths stay timed here.
+     - As for scan enable off. The functional ``D`` paths stay timed here.
    * - Reset bypass off
      - ``func``, ``flow``
      - ``fringe_engine_func.sdc`` line 11 and ``fringe_engine_flow.sdc`` line 13: ``set_case_analysis 0 [get_ports test_mode]``

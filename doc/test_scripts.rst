@@ -218,3 +218,19 @@ The other four change nothing at the ports under any input that the specificatio
      - The offset then takes the signed quotient in every idle cycle instead of only after the eighth divider step. It already holds that value in every idle cycle: reset and ``start`` clear the quotient and the offset together, the eighth step writes exactly that value, and the quotient and its sign change only on ``start`` or while the divider is busy, when this branch is not reached.
 
 In the mutant group of the sign-off (``signoff run signoff/fringe_engine.toml --only lock,design,bench,coverage,mutants``) the two cases raise the catch from 27 to 29 of 30 over all modules. Control logic stays at 17 of 20, because its three survivors are among the four above.
+
+Scan enable timing
+------------------
+
+Both sign-off modes hold ``scan_enable`` by case analysis, so its own paths into the scan flops' ``SCE`` pins and the clock gates' test enables are timed by a script of our own. ``scripts/scan_enable_timing.tcl`` reads the final database and sign-off's extracted parasitics of one corner, applies the shift constraints (both clocks at 50 ns, ``test_mode`` at 1, the port budgets, resets and crossings) without the case value on ``scan_enable``, and reports the worst setup and hold slack over every endpoint reached from that port. It fails on a negative slack, on no timed path or on missing parasitics. ``make scan-enable-timing`` runs it at the slow and fast corners, and ``make signoff`` runs it after the sign-off command.
+
+On the layout of release-2 it timed 7,676 endpoints for setup and 7,339 for hold (the 337 ``ring_clk`` flops take ``scan_enable`` from a ``core_clk`` budget and fall under the crossing hold waiver). The worst setup slack was 24.970 ns (slow) at the drain clock gate of bank 3, and the worst hold slack 0.504 ns (slow) and 0.134 ns (fast). With the shift period set to 5 ns (``SHIFT_PERIOD=5``) the same run failed at -2.030 ns, and a missing database or parasitics file stops it with an error.
+
+Supply current density
+----------------------
+
+``scripts/check_em.py`` (``make check-em``) holds every segment and via of ``VDD`` and ``VSS`` to the DC limit of its layer in the kit's technology LEF (``DCCURRENTDENSITY AVERAGE``, in mA per um of drawn width for a wire and per cut for a via). The currents are those of sign-off's IR check (``ir/VDD.current.csv`` and ``ir/VSS.current.csv``), at the workload's power and with the chip's feed points as sources. ``scripts/em_shapes.tcl`` reads the grid's shapes and vias, the macros' supply pins and the cells' Metal1 rails from the database, and each current row must match one of them. The check fails on a missing file, an unparsed line, a layer without a limit, a row that matches no shape, or any segment or via over its limit.
+
+The solver splits a via array wider than its node pitch (the 4.42 um Via4 arrays on the macro pins) into groups of cuts that its current file does not show, so such a row is judged as one cut, which overstates it. Metal1 rows inside a cell's supply pin are judged at the pin's drawn width (0.26 um), not at the thin strips into which the solver slices the rail and pin.
+
+``tests/test_em.sh`` (in CI) builds four good rows from the placed database and requires them to pass, then requires the check to fail on a copy of the LEF with the Metal1 limit divided by 1,000, on a current file with one rail segment at twice its limit, on an unparsed line, on a missing current file, on a LEF without the Via1 limit and on a segment moved off its rail.
