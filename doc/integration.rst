@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The array calibration processor carries six fringe search engines, one per baseline of the four-antenna array. All six are copies of one hard block, ``fringe_engine``, hardened flat on IHP SG13G2 with its own power grid, clock trees and scan chains, so they share one GDS, one abstract and one set of timing models. Samples come in on the west edge from the delay-model formatter, reports leave on the east edge towards the solution block, and the register ring, clocks, resets and scan sit on the north edge. The specification (*Fringe search engine*) describes the inside of the block, and *Interface and behaviour* gives the behaviour at its ports. Figures measured on a layout are given in tables, or in a sentence of their own, with the run that measured them. The runs named here (signoff-6 and the clock report on its parasitics) measured the layout of version 1.0, and views-3 built its views.
+The array calibration processor carries six fringe search engines, one per baseline of the four-antenna array. All six are copies of one hard block, ``fringe_engine``, hardened flat on IHP SG13G2 with its own power grid, clock trees and scan chains, so they share one GDS, one abstract and one set of timing models. Samples come in on the west edge from the delay-model formatter, reports leave on the east edge towards the solution block, and the register ring, clocks, resets and scan sit on the north edge. The specification (*Fringe search engine*) describes the inside of the block, and *Interface and behaviour* gives the behaviour at its ports. Figures measured on a layout are given in tables, or in a sentence of their own, with the run that measured them. The runs named here measured the layout of version 1.0.1 (signoff-8, em-1 and the clock report on signoff-8's parasitics), except where a row names signoff-6 on the layout of version 1.0, and views-4 built its views.
 
 Abstract
 --------
@@ -74,7 +74,9 @@ Power
 
 The block's grid has Metal1 rails, Metal5 straps over the macros and vertical TopMetal1 stripes that carry the supply into the block. The TopMetal1 stripes are the block's supply pins. They are 3.0 um wide and alternate between ``VSS`` and ``VDD`` every 25.2 um, so each net has a stripe every 50.4 um. The first ``VSS`` stripe is centred 12.6 um from the core's west edge, the first ``VDD`` stripe 25.2 um further east, and every stripe runs from the south to the north die edge. The chip's grid lands on them from TopMetal2, which runs horizontally over the block, and every crossing of a chip strap with a stripe of its net can take a via.
 
-The static drop of the block was measured with the supply held at its TopMetal1 pins, at the typical corner, with the activity of the bench's workload run. The limit is 3% of 1.20 V (36 mV) on each rail, and the drops of the block and of the chip's grid up to the block's pins add, so the chip's grid has what the block leaves.
+The chip must feed the block from TopMetal2 straps that run horizontally over it and cross every TopMetal1 stripe, with a TopVia2 array at each crossing of a strap with a stripe of its own net. The block assumes straps 10 um wide, one ``VDD`` and one ``VSS`` strap in every 200 um of the block's height, and was signed off with exactly those feed points. ``signoff/chip_feeds.toml`` lists them for sign-off's IR check (441 crossings on ``VDD`` and 392 on ``VSS``, with the first ``VDD`` strap 50 um and the first ``VSS`` strap 150 um above the die's south edge), and ``make chip-feeds`` writes it from the floorplan's grid. A denser chip grid only lowers the block's drop.
+
+The static drop was measured with the supply held at those crossings, at the typical corner, with the activity of the bench's workload run. The limit is 3% of 1.20 V (36 mV) on each rail, and the drops of the block and of the chip's grid up to the crossings add, so the chip's grid has what the block leaves.
 
 .. list-table::
    :header-rows: 1
@@ -86,17 +88,21 @@ The static drop of the block was measured with the supply held at its TopMetal1 
    * - ``VDD``
      - 0.94 mV (0.08%)
      - 35.06 mV (2.92%)
-     - signoff-6
+     - signoff-8
    * - ``VSS``
-     - 0.70 mV (0.06%)
-     - 35.30 mV (2.94%)
-     - signoff-6
+     - 0.76 mV (0.06%)
+     - 35.24 mV (2.94%)
+     - signoff-8
    * - Power of one engine, typical corner, bench workload
      - 89.2 mW
      -
-     - signoff-6
+     - signoff-8
 
-Six engines draw about 0.54 W at the typical corner on that workload (six times the figure of signoff-6).
+Fed over the full length of its stripes instead, the block dropped 0.94 mV on ``VDD`` and 0.70 mV on ``VSS`` (signoff-6). The TopMetal1 stripes are wide and thick enough that the feed pattern hardly matters: the drop comes from the Metal1 rails between stripes. No TopMetal1 segment carries more than 0.35 mA, so each crossing takes less than 1 mA, well within one TopVia2 cut (10 mA).
+
+The block's DC current density was checked on the same currents against the technology LEF's limits, for every segment and via of both nets, the macros' supply pins included (``make check-em``, run ``em-1`` on the layout of release-2). The worst figures are 24% of the limit on Metal1 (``VDD`` at the supply pin of a clock buffer), 2.5% on the via stacks from Metal1 to TopMetal1, 0.8% on TopMetal1 and below 0.2% on the macros' Metal4 pins and the Metal5 straps.
+
+Six engines draw about 0.54 W at the typical corner on that workload (six times the figure of signoff-8).
 
 Clocks
 ------

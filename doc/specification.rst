@@ -224,7 +224,9 @@ The west 1,100 um holds the station interface at mid height on the west edge, th
 Power grid
 ----------
 
-The grid uses Metal1 rails, Metal5 horizontal stripes and TopMetal1 vertical stripes, with the block's supply pins on TopMetal1. Over each macro, Metal5 stripes cross its upright Metal4 VDD!, VDDARRAY! and VSS! pins. TopMetal2 is left to the chip, and signals route on Metal1 to Metal5. The static drop must stay within 3% on each rail.
+The grid uses Metal1 rails, Metal5 horizontal stripes and TopMetal1 vertical stripes, with the block's supply pins on TopMetal1. Over each macro, Metal5 stripes cross its upright Metal4 VDD!, VDDARRAY! and VSS! pins. TopMetal2 is left to the chip, and signals route on Metal1 to Metal5. The static drop must stay within 3% on each rail, with the DC current density of every segment and via within the technology LEF's limits.
+
+We assume the chip feeds the block from horizontal TopMetal2 straps 10 um wide, one of each net in every 200 um of height, with vias at each crossing with a TopMetal1 stripe of the same net. Sign-off holds the supply at exactly those crossings. Each net's TopMetal1 stripes stand 50.4 um apart, so the current of a Metal1 rail flows at most 25.2 um to a via stack, and the drop is mostly in the rails. With the chip's feeds the drop was 0.94 mV on ``VDD`` and 0.76 mV on ``VSS``, against 0.94 and 0.70 mV with every stripe fed along its length (signoff-8 and signoff-6). The worst current density is 24% of the limit, on Metal1 at the supply pin of a clock buffer (em-1).
 
 Clock tree and scan
 -------------------
