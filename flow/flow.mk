@@ -63,8 +63,11 @@ eco: route
 	$(STAGE) eco --inputs $(FRINGE_ROOT)/flow/eco.tcl $(FRINGE_ROOT)/flow/eco_extract.tcl $(FRINGE_ROOT)/flow/eco_round.tcl $(FRINGE_ROOT)/flow/eco_fixes.tcl $(FRINGE_ROOT)/flow/eco_antenna.tcl $(FLOW_SETTINGS) $(SDC_FILES) --values $(FLOW_VALUES) -- $(ORFS) \
 	  RUN_SCRIPT=$(FRINGE_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
+# The stream writer stamps the GDS with the time of writing, so its dates are
+# cleared to make a rebuild of the same layout give the same file.
 finish: eco
 	$(STAGE) finish --inputs $(FLOW_SETTINGS) --values $(FLOW_VALUES) -- $(ORFS)
+	python3 $(FRINGE_ROOT)/flow/gds_dates.py $(FLOW_RESULTS)/6_final.gds
 
 # Checks after placement
 GATE_SDC := $(addprefix $(FRINGE_ROOT)/constraints/,fringe_engine_func.sdc fringe_engine_shift.sdc fringe_engine_flow.sdc)
