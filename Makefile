@@ -3,7 +3,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/fringe_engine.toml
 PYTHON ?= python3
 
-.PHONY: all test ci cases model-test bench ring6 mutants early signoff clean list-own-checks-layout list-own-checks-signoff scan-shift-final reset-xcheck chip-feeds check-em stage-hashes exceptions scan-enable-timing
+.PHONY: all test ci cases model-test bench ring6 mutants early signoff clean list-own-checks-layout list-own-checks-signoff scan-shift-final reset-xcheck chip-feeds check-em stage-hashes exceptions scan-enable-timing power-breakdown
 
 all: test
 
@@ -105,6 +105,18 @@ scan-enable-timing:
 	    >$(SCAN_ENABLE_REPORTS)/$$corner.log 2>&1 || ok=1; \
 	  cat $(SCAN_ENABLE_REPORTS)/$$corner.txt 2>/dev/null || { tail -3 $(SCAN_ENABLE_REPORTS)/$$corner.log; ok=1; }; \
 	done; exit $$ok
+
+# Power by cell class, unit and clock gating, on sign-off's power check
+POWER_ODB ?= $(FLOW_RESULTS)/6_final.odb
+POWER_DIR ?= build/signoff/fringe_engine/power
+POWER_REPORT ?= $(POWER_DIR)/../report.json
+
+power-breakdown:
+	mkdir -p build/power
+	ODB=$(POWER_ODB) OUT=build/power/clock_sinks.tsv openroad -no_splash -exit scripts/clock_sinks.tcl
+	$(PYTHON) scripts/power_breakdown.py --instances $(POWER_DIR)/instances.tsv --sinks build/power/clock_sinks.tsv \
+	  $(if $(POWER_REPORT),--report $(POWER_REPORT)) > build/power/breakdown.rst
+	cat build/power/breakdown.rst
 
 # Content hashes of the flow's results, to compare two builds
 stage-hashes:
