@@ -98,7 +98,7 @@ The static drop was measured with the supply held at those crossings, at the typ
      -
      - signoff-8
 
-Fed over the full length of its stripes instead, the block dropped 0.94 mV on ``VDD`` and 0.70 mV on ``VSS`` (signoff-6). The TopMetal1 stripes are wide and thick enough that the feed pattern hardly matters: the drop comes from the Metal1 rails between stripes. No TopMetal1 segment carries more than 0.35 mA, so each crossing takes less than 1 mA, well within one TopVia2 cut (10 mA).
+Fed over the full length of its stripes instead, the block dropped 0.94 mV on ``VDD`` and 0.70 mV on ``VSS`` (signoff-6, on the layout of version 1.0). The TopMetal1 stripes are wide and thick enough that the feed pattern hardly matters: the drop comes from the Metal1 rails between stripes. No TopMetal1 segment carries more than 0.35 mA, so each crossing takes less than 1 mA, well within one TopVia2 cut (10 mA).
 
 The block's DC current density was checked on the same currents against the technology LEF's limits, for every segment and via of both nets, the macros' supply pins included (``make check-em``, run ``em-1`` on the layout of release-2). The worst figures are 24% of the limit on Metal1 (``VDD`` at the supply pin of a clock buffer), 2.5% on the via stacks from Metal1 to TopMetal1, 0.8% on TopMetal1 and below 0.2% on the macros' Metal4 pins and the Metal5 straps.
 
@@ -119,24 +119,24 @@ Clocks
      - Run
    * - ``core_clk``
      - slow (1.08 V, 125 C)
-     - 2.011 / 2.292 / 2.940
-     - 0.929
-     - signoff-6
+     - 2.007 / 2.290 / 2.938
+     - 0.931
+     - signoff-8
    * - ``ring_clk``
      - slow (1.08 V, 125 C)
-     - 0.847 / 0.992 / 1.209
-     - 0.361
-     - signoff-6
+     - 0.850 / 0.991 / 1.202
+     - 0.353
+     - signoff-8
    * - ``core_clk``
      - fast (1.32 V, -40 C)
-     - 0.867 / 1.008 / 1.300
-     - 0.434
-     - signoff-6
+     - 0.866 / 1.007 / 1.301
+     - 0.435
+     - signoff-8
    * - ``ring_clk``
      - fast (1.32 V, -40 C)
-     - 0.363 / 0.456 / 0.600
-     - 0.237
-     - signoff-6
+     - 0.364 / 0.455 / 0.596
+     - 0.233
+     - signoff-8
 
 The typical corner was not reported. The block's port budgets count from the mean arrival of the clock at its flops, not from the clock pin. The chip must therefore balance the clock at each engine's pin plus the engine's mean insertion against the clock at the neighbours' registers: the formatter for ``station_*``, the solution block for ``result_*``, and the adjacent engines and the ring controller for ``ring_*``. The Liberty views carry the insertion delay in their clock arcs, so the chip's timing with those views sees it without further setup.
 
@@ -209,12 +209,12 @@ Every flop is a mux-D scan flop, and every scan pin has a buffer of its own at t
      - ``core_clk``
      - 915 or 916 (7,326 in all)
      - 45.8 us
-     - signoff-6
+     - signoff-8
    * - ``scan_ring_in`` to ``scan_ring_out``
      - ``ring_clk``
      - 337
      - 16.9 us
-     - signoff-6
+     - signoff-8
 
 The chip's test access drives ``scan_enable`` and ``test_mode`` to all six engines and shifts both clocks at 20 MHz (50 ns). ``scan_enable`` serves both domains and opens every clock gate. ``test_mode`` is static for the whole test and bypasses the reset synchronisers, so ``core_rst_n`` and ``ring_rst_n`` reach the flops directly and must be held high while shifting. The chip can bring out all 54 chains or join chains of the same domain across engines. A joined chain needs a lockup latch where it passes from one engine to another whose clock is not balanced with it, and wherever it passes between ``ring_clk`` and ``core_clk``.
 
@@ -251,7 +251,7 @@ Resets and modes
 Antennas and keep-outs
 ----------------------
 
-The block's own nets pass the antenna check up to its pins (0 nets over the ratio in signoff-6). The chip's wire to a pin is the chip's to check. The LEF abstract carries ``ANTENNAGATEAREA`` on each input pin (the gate area that the pin reaches inside the block) and ``ANTENNADIFFAREA`` on each output pin (the driver's diffusion), which the chip's router and antenna check use for the wires they add. A long chip wire to an input may need a diode on the chip's side.
+The block's own nets pass the antenna check up to its pins (0 nets over the ratio in signoff-8). The chip's wire to a pin is the chip's to check. The LEF abstract carries ``ANTENNAGATEAREA`` on each input pin (the gate area that the pin reaches inside the block) and ``ANTENNADIFFAREA`` on each output pin (the driver's diffusion), which the chip's router and antenna check use for the wires they add. A long chip wire to an input may need a diode on the chip's side.
 
 The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid. The abstract obstructs Metal1 to TopMetal1 over the whole block, except the pins, so the chip may cross the block only on TopMetal2, which is left to the chip for its straps and wide routes. The chip places no cells inside the outline, and must leave room outside each pin edge to reach the pins on Metal2 (north) and Metal3 (east and west).
 

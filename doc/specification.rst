@@ -231,7 +231,7 @@ We assume the chip feeds the block from horizontal TopMetal2 straps 10 um wide, 
 Clock tree and scan
 -------------------
 
-The clock tree holds the Liberty fanout limit of 8, with leaf clusters of at most eight sinks within 60 um and trunk buffers every 100 um. The tree builder gives the sixteen macro clock pins a tree of their own and balances it coarsely, which left them up to 0.5 ns later than the registers that capture their read data. After the tree is built, each macro's two clock pins are therefore put on a buffer of their own (``sg13g2_buf_8`` at the pins), whose input is moved up the register tree from the leaf buffer of the macro's earliest read register until the pins lead every read register by 40 ps at both corners on the placement estimate, eight levels at most. The buffer keeps the long wire to the macro off the tree net. With four levels at most (run cts-6), bank 0's plane 0 macro stopped 35 ps after its earliest read register at the fast corner, and its plane 1 macro, 14 ps ahead on the estimate, was 18 ps late once routed. In the release run the pins climb three to eight levels and lead their read registers by 0.07 to 0.33 ns at the slow corner and 0.05 to 0.07 ns at the fast one on the placement estimate. The tree builder also leaves a few flops, mostly lone registers at the macro pins and the ring outputs, directly on trunk nets 300 to 700 um across, where their clock pins saw up to 0.28 ns of slew at the typical corner against the 0.15 ns limit (signoff-3), so each of them gets a leaf buffer of its own (29 in cts-6). The tree builder also balances the branch behind each clock gate apart from the trunk, and the drain clocks of the banks, the peak search's drain clock and the result slots' clocks arrived 0.12 to 0.29 ns before the trunk at the slow corner. Buffers therefore go in ahead of each gate's clock input until the mean arrival of its flops is within half a buffer of the trunk's mean, one to three buffers a gate (run cts-4). The port budgets count from the registers' mean clock arrival, so the constraints are read again once the tree exists, and timing is then repaired.
+The clock tree holds the Liberty fanout limit of 8, with leaf clusters of at most eight sinks within 60 um and trunk buffers every 100 um. The tree builder gives the sixteen macro clock pins a tree of their own and balances it coarsely, which left them up to 0.5 ns later than the registers that capture their read data. After the tree is built, each macro's two clock pins are therefore put on a buffer of their own (``sg13g2_buf_8`` at the pins), whose input is moved up the register tree from the leaf buffer of the macro's earliest read register until the pins lead every read register by 40 ps at both corners on the placement estimate, eight levels at most. The buffer keeps the long wire to the macro off the tree net. With four levels at most (run cts-6), bank 0's plane 0 macro stopped 35 ps after its earliest read register at the fast corner, and its plane 1 macro, 14 ps ahead on the estimate, was 18 ps late once routed. In release-1 the pins climbed three to eight levels and led their read registers by 0.07 to 0.33 ns at the slow corner and 0.05 to 0.07 ns at the fast one on the placement estimate. The tree builder also leaves a few flops, mostly lone registers at the macro pins and the ring outputs, directly on trunk nets 300 to 700 um across, where their clock pins saw up to 0.28 ns of slew at the typical corner against the 0.15 ns limit (signoff-3), so each of them gets a leaf buffer of its own (29 in cts-6). The tree builder also balances the branch behind each clock gate apart from the trunk, and the drain clocks of the banks, the peak search's drain clock and the result slots' clocks arrived 0.12 to 0.29 ns before the trunk at the slow corner. Buffers therefore go in ahead of each gate's clock input until the mean arrival of its flops is within half a buffer of the trunk's mean, one to three buffers a gate (run cts-4). The port budgets count from the registers' mean clock arrival, so the constraints are read again once the tree exists, and timing is then repaired.
 
 Every flop becomes a mux-D scan flop (``sg13g2_sdfrbp_1``). After global placement each domain's flops are ordered along a snake through 40 um strips of the core, and the core snake is cut into eight chains of 915 or 916 flops; the ring chain holds the 337 ring_clk flops. Global placement buffers the ports before the chains exist, so the stitcher puts a buffer of its own at each scan input and output pin. No chain crosses a domain, and a chain that would end on a synchroniser's first stage ends one flop earlier. The stitcher writes the chain order beside the placed database, and the scan shift simulation reads it. Chains have no lockup latches, because each stays in one domain, and hold on the shift paths is repaired at the functional period since the flow's constraints leave ``scan_enable`` free.
 
@@ -240,6 +240,6 @@ Repair on the routed database
 
 Timing and the electrical limits are judged once more after detailed routing, on parasitics extracted with the sign-off rules and scaled as sign-off scales them, and the last misses are repaired there in rounds, each in a session of its own and each followed by routing of the nets it touched. A first round repairs slew and capacitance, timing rounds repair setup and hold, a closing round repairs slew and capacitance once more, and a last timing round follows where that left a miss; diodes then go on the nets that break the antenna rule.
 
-- The resizer's buffering stops on the routed database (RSZ-0074), so setup is repaired by sizing and pin swaps. A register that still misses setup by 0.3 ns at most, and has 0.5 ns of setup slack on its own launch paths and 0.4 ns of hold slack at its inputs, gets a chain of three ``sg13g2_buf_1`` at its clock pin first, which delays its capture clock by about 0.23 ns at the slow corner. In the release run this took three registers of bank 3's FFT and write data from -0.30 ns to met.
+- The resizer's buffering stops on the routed database (RSZ-0074), so setup is repaired by sizing and pin swaps. A register that still misses setup by 0.3 ns at most, and has 0.5 ns of setup slack on its own launch paths and 0.4 ns of hold slack at its inputs, gets a chain of three ``sg13g2_buf_1`` at its clock pin first, which delays its capture clock by about 0.23 ns at the slow corner. In release-1 this took three registers of bank 3's FFT and write data from -0.30 ns to met, and in release-2 five, over three rounds.
 - The resizer judges the wires that it changes by wire-load models on the routed database, and left weak drivers on wires of 300 um and more over the slew limit. Each net over 85% of the slew or capacitance limit on its extracted wire therefore gets the next larger drive of its driver's cell, or a ``sg13g2_buf_8`` beside a driver that has no larger drive.
 - Hold misses that the resizer leaves get a buffer at the endpoint where setup has 1 ns to spare.
