@@ -256,11 +256,52 @@ Each row is one run that decided something. Figures come from the run's own repo
      - -
      - -
      - ``views-3.rst``
+   * - rebuild-1
+     - f9b2881
+     - two clean builds side by side, stage hashes compared
+     - -0.351 routed, +0.077 after the ECO (build B)
+     - -
+     - -0.014 routed, +0.049 after
+     - 0
+     - -
+     - 4.19 mm2 die
+     - ``rebuild-1.rst``
+   * - release-2, signoff-8
+     - f9b2881 (flow), adfa6f5 (checks)
+     - clean checkout to GDS; whole sign-off run
+     - -0.367 routed, +0.093 at sign-off
+     - 0 at sign-off
+     - -0.014 routed, +0.045 at sign-off
+     - 0
+     - 0 (DRC, 862 rules)
+     - 4.19 mm2 die
+     - ``release-2.rst``
+   * - em-1
+     - 2be62cd
+     - supply current density on signoff-8's currents
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``em-1.rst``
+   * - views-4, signoff-9
+     - 2be62cd
+     - hand-off views and the release bars on release-2
+     - +0.093
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 4.19 mm2 die
+     - ``release-2.rst``
 
 Status
 ------
 
 - The RTL was frozen at f004a4b, then at faa50d6 (``LAGS`` = 24, the banks' registers kept apart), with the outline drawn again.
 - route-5 and eco-5, with wire estimates at sign-off's scaling, reached setup -0.027 ns at 2 endpoints on extracted parasitics, against -0.492 ns before the second freeze.
-- signoff-3 is the whole run on that layout. Its misses stand in ``signoff/pending``. The fixes that followed it (leaf buffers for flops on trunk nets, macro clock buffers, ECO hold buffers, a closing slew round) were run on route-6 and eco-6.
+- signoff-3 is the whole run on that layout. Its misses stood in ``signoff/pending`` until release-1. The fixes that followed it (leaf buffers for flops on trunk nets, macro clock buffers, ECO hold buffers, a closing slew round) were run on route-6 and eco-6.
 - release-1 is the release run from a clean checkout, with two targeted ECO repairs (slew and capacitance on the extracted wires, a delayed capture clock for setup misses) and the macro clock climb of eight levels. signoff-6, the whole run on its layout, ended SIGNOFF PASS, and ``signoff/pending`` was removed.
+- release-2 is the release run of version 1.0.1, from a clean checkout with the flow of version 1.0. It ended at the other of the two layouts that a rebuild can reach (rebuild-1), and signoff-8 on it ended SIGNOFF PASS with the chip's feed points as the IR check's sources.
