@@ -286,6 +286,16 @@ Each row is one run that decided something. Figures come from the run's own repo
      - -
      - -
      - ``em-1.rst``
+   * - power-1
+     - 2be62cd
+     - power breakdown of signoff-8
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``power-1.rst``
    * - views-4, signoff-9
      - 2be62cd
      - hand-off views and the release bars on release-2
