@@ -277,7 +277,7 @@ Each row is one run that decided something. Figures come from the run's own repo
      - 4.19 mm2 die
      - ``release-2.rst``
    * - em-1
-     - 2be62cd
+     - adfa6f5
      - supply current density on signoff-8's currents
      - -
      - -
@@ -287,7 +287,7 @@ Each row is one run that decided something. Figures come from the run's own repo
      - -
      - ``em-1.rst``
    * - power-1
-     - 2be62cd
+     - 6aff86b
      - power breakdown of signoff-8
      - -
      - -

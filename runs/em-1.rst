@@ -1,7 +1,7 @@
 em-1: supply current density on the chip's feeds
 ================================================
 
-``make check-em`` on the final database of release-2 and the currents of its sign-off run (signoff-8), whose IR check held the supply at the 441 ``VDD`` and 392 ``VSS`` crossings of the chip's TopMetal2 straps with the block's TopMetal1 stripes (``signoff/chip_feeds.toml``). It took 80 seconds and passed: 979,849 segments and vias, every one within the DC limit of its layer in the kit's technology LEF.
+``make check-em`` at commit adfa6f5, run by ``make signoff`` in the clone of release-2 after its sign-off run (signoff-8), on the final database and the currents of that run, whose IR check held the supply at the 441 ``VDD`` and 392 ``VSS`` crossings of the chip's TopMetal2 straps with the block's TopMetal1 stripes (``signoff/chip_feeds.toml``). It took 80 seconds and passed: 979,849 segments and vias, every one within the DC limit of its layer in the kit's technology LEF.
 
 ::
 
