@@ -228,6 +228,32 @@ The grid uses Metal1 rails, Metal5 horizontal stripes and TopMetal1 vertical str
 
 We assume the chip feeds the block from horizontal TopMetal2 straps 10 um wide, one of each net in every 200 um of height, with vias at each crossing with a TopMetal1 stripe of the same net. Sign-off holds the supply at exactly those crossings. Each net's TopMetal1 stripes stand 50.4 um apart, so the current of a Metal1 rail flows at most 25.2 um to a via stack, and the drop is mostly in the rails. With the chip's feeds the drop was 0.94 mV on ``VDD`` and 0.76 mV on ``VSS``, against 0.94 and 0.70 mV with every stripe fed along its length (signoff-8 and signoff-6). The worst current density is 24% of the limit, on Metal1 at the supply pin of a clock buffer (em-1).
 
+Where the power goes
+--------------------
+
+One engine draws 89.2 mW at the typical corner over the bench's workload run (signoff-8), and about three quarters of it is clocking. The table comes from sign-off's per-instance power, summed by ``make power-breakdown`` (run power-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - mW
+     - Share
+   * - Scan flops (7,663), of which the 4,500 on the free-running trunk take 33.8
+     - 38.9
+     - 44%
+   * - Clock tree repeaters (2,132, of them 1,724 ``sg13g2_buf_16``)
+     - 28.0
+     - 31%
+   * - Other logic, buffers and hold cells
+     - 17.1
+     - 19%
+   * - Macros (eight)
+     - 5.2
+     - 6%
+
+The product array holds 2,044 of the free-running flops (17.6 mW), and they take new data in every cycle. The free-running flops that hold their value through an enable draw only about 1.5 mW, so gating more of the trunk saves little. The clock tree is the larger lever, since the tree builder was given no buffer list and built it of the kit's largest buffer. The internal power of the flops was not split by pin.
+
 Clock tree and scan
 -------------------
 
