@@ -3,7 +3,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/fringe_engine.toml
 PYTHON ?= python3
 
-.PHONY: all test ci cases model-test bench ring6 mutants early signoff clean list-own-checks-layout list-own-checks-signoff scan-shift-final reset-xcheck chip-feeds check-em stage-hashes exceptions scan-enable-timing power-breakdown
+.PHONY: power-estimate all test ci cases model-test bench ring6 mutants early signoff clean list-own-checks-layout list-own-checks-signoff scan-shift-final reset-xcheck chip-feeds check-em stage-hashes exceptions scan-enable-timing power-breakdown
 
 all: test
 
@@ -117,6 +117,16 @@ power-breakdown:
 	$(PYTHON) scripts/power_breakdown.py --instances $(POWER_DIR)/instances.tsv --sinks build/power/clock_sinks.tsv \
 	  $(if $(POWER_REPORT),--report $(POWER_REPORT)) > build/power/breakdown.rst
 	cat build/power/breakdown.rst
+
+# Power of a flow database before routing, with a sign-off run's workload
+# activity (scripts/power_estimate.tcl): judges changes after the clock tree
+ESTIMATE_STAGE ?= 4_cts
+ESTIMATE_ACTIVITY ?= build/signoff/fringe_engine/activity/activity.tcl
+
+power-estimate:
+	mkdir -p build/power
+	ODB=$(FLOW_RESULTS)/$(ESTIMATE_STAGE).odb ACTIVITY=$(ESTIMATE_ACTIVITY) $(if $(ESTIMATE_SPEF),SPEF=$(ESTIMATE_SPEF)) \
+	  REPORT=build/power/estimate_$(ESTIMATE_STAGE).txt openroad -no_splash -threads 1 -exit scripts/power_estimate.tcl
 
 # Content hashes of the flow's results, to compare two builds
 stage-hashes:

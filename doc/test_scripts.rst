@@ -6,7 +6,7 @@ Two of our own scripts cover checks that the sign-off command does not make. One
 Scan shift simulation
 ---------------------
 
-The flow replaces every flop by ``sg13g2_sdfrbp_1`` and stitches nine chains after placement:
+The flow replaces every flop by ``sg13g2_sdfrbpq_1`` and stitches nine chains after placement:
 
 .. list-table::
    :header-rows: 1

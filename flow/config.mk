@@ -17,10 +17,13 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
-# Flops map to sg13g2_dfrbp_1, whose scan twin sg13g2_sdfrbp_1 is the chain
-# cell. The Q-only flops have a scan twin too, but one flop type keeps the
-# chains and their timing uniform.
-export DONT_USE_CELLS = sg13g2_dfrbpq_1 sg13g2_dfrbpq_2
+# Flops map to the Q-only sg13g2_dfrbpq_1, whose scan twin sg13g2_sdfrbpq_1
+# is the chain cell. With sg13g2_dfrbp_1, 7,610 of 7,663 flops left Q_N
+# unconnected, yet the Liberty charges each Q change with the internal power
+# of both outputs: swapped on the layout of version 1.0.1 with the workload's
+# activity, the Q-only flop took 6.5 mW less (power-2). Its rising
+# clock-to-Q at the slow corner is within 7 ps of the two-output flop's.
+export DONT_USE_CELLS = sg13g2_dfrbp_1 sg13g2_dfrbp_2
 
 # Routing layers and tracks, read by placement estimates and the routers
 export MIN_ROUTING_LAYER = Metal2

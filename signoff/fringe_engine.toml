@@ -96,6 +96,12 @@ figure = "core_area_um2"
 min = 4094000
 max = 4096500
 
+# Version 1.1: at most 80% of version 1.0's 89.2 mW, measured as 1.0 was
+# (typical corner, the bench's whole workload run, no window)
+[[goal]]
+figure = "power_mw"
+max = 71.4
+
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset.stage2"]

@@ -18,14 +18,14 @@ if [ -f "$output/stamp" ] && [ "$(cat "$output/stamp")" = "$stamp" ] && [ -f "$o
 fi
 rm -f "$output/stamp"
 
-# The same mapping as the flow: dfrbp flops, no Q-only flops
+# The same mapping as the flow: Q-only dfrbpq flops
 (cd "$root" && TMPDIR=/tmp yosys -q -l "$output/synth.log" -p "
   read_liberty -lib $liberty
   read_liberty -lib $macro
   read_slang $files --top fringe_engine
   synth -top fringe_engine -flatten
-  dfflibmap -liberty $liberty -dont_use sg13g2_dfrbpq_*
-  abc -liberty $liberty -dont_use sg13g2_dfrbpq_*
+  dfflibmap -liberty $liberty -dont_use sg13g2_dfrbp_*
+  abc -liberty $liberty -dont_use sg13g2_dfrbp_*
   opt_clean -purge
   setundef -zero
   stat -liberty $liberty

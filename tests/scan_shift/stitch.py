@@ -11,7 +11,7 @@ from connectivity import Connectivity  # noqa: E402
 from liberty import read_liberty  # noqa: E402
 from netlist import CONST1, Instance, NetlistError, read_netlist, write_netlist  # noqa: E402
 
-SCAN_CELL = "sg13g2_sdfrbp_1"
+SCAN_CELL = "sg13g2_sdfrbpq_1"
 BUFFER_CELL = "sg13g2_buf_4"
 
 
