@@ -86,23 +86,25 @@ The static drop was measured with the supply held at those crossings, at the typ
      - Left for the chip's grid
      - Run
    * - ``VDD``
-     - 0.94 mV (0.08%)
-     - 35.06 mV (2.92%)
-     - signoff-8
+     - 0.75 mV (0.06%)
+     - 35.25 mV (2.94%)
+     - signoff-10 (version 1.1)
    * - ``VSS``
-     - 0.76 mV (0.06%)
-     - 35.24 mV (2.94%)
-     - signoff-8
+     - 0.82 mV (0.07%)
+     - 35.18 mV (2.93%)
+     - signoff-10 (version 1.1)
    * - Power of one engine, typical corner, bench workload
-     - 89.2 mW
+     - 69.4 mW
      -
-     - signoff-8
+     - signoff-10 (version 1.1)
+
+Version 1.0.1 drew 89.2 mW and dropped 0.94 mV on ``VDD`` and 0.76 mV on ``VSS`` with the same feeds (signoff-8).
 
 Fed over the full length of its stripes instead, the block dropped 0.94 mV on ``VDD`` and 0.70 mV on ``VSS`` (signoff-6, on the layout of version 1.0). The TopMetal1 stripes are wide and thick enough that the feed pattern hardly matters: the drop comes from the Metal1 rails between stripes. No TopMetal1 segment carries more than 0.35 mA, so each crossing takes less than 1 mA, well within one TopVia2 cut (10 mA).
 
 The block's DC current density was checked on the same currents against the technology LEF's limits, for every segment and via of both nets, the macros' supply pins included (``make check-em``, run ``em-1`` on the layout of release-2). The worst figures are 24% of the limit on Metal1 (``VDD`` at the supply pin of a clock buffer), 2.5% on the via stacks from Metal1 to TopMetal1, 0.8% on TopMetal1 and below 0.2% on the macros' Metal4 pins and the Metal5 straps.
 
-Six engines draw about 0.54 W at the typical corner on that workload (six times the figure of signoff-8).
+Six engines draw about 0.42 W at the typical corner on that workload (six times the figure of signoff-10), against 0.54 W with version 1.0.1.
 
 Clocks
 ------
@@ -119,24 +121,26 @@ Clocks
      - Run
    * - ``core_clk``
      - slow (1.08 V, 125 C)
-     - 2.007 / 2.290 / 2.938
-     - 0.931
-     - signoff-8
+     - 2.455 / 2.858 / 3.525
+     - 1.070
+     - signoff-10
    * - ``ring_clk``
      - slow (1.08 V, 125 C)
-     - 0.850 / 0.991 / 1.202
-     - 0.353
-     - signoff-8
+     - 0.892 / 1.070 / 1.285
+     - 0.393
+     - signoff-10
    * - ``core_clk``
      - fast (1.32 V, -40 C)
-     - 0.866 / 1.007 / 1.301
-     - 0.435
-     - signoff-8
+     - 1.025 / 1.189 / 1.481
+     - 0.457
+     - signoff-10
    * - ``ring_clk``
      - fast (1.32 V, -40 C)
-     - 0.364 / 0.455 / 0.596
-     - 0.233
-     - signoff-8
+     - 0.365 / 0.454 / 0.581
+     - 0.215
+     - signoff-10
+
+Version 1.1's tree is built of smaller buffers than version 1.0.1's, and its mean ``core_clk`` insertion is 0.57 ns longer at the slow corner (2.290 ns in signoff-8) and 0.18 ns longer at the fast one (1.007 ns); ``ring_clk`` is 0.08 ns longer at the slow corner and the same at the fast one. A chip that was balanced to version 1.0.1's views must take version 1.1's.
 
 The typical corner was not reported. The block's port budgets count from the mean arrival of the clock at its flops, not from the clock pin. The chip must therefore balance the clock at each engine's pin plus the engine's mean insertion against the clock at the neighbours' registers: the formatter for ``station_*``, the solution block for ``result_*``, and the adjacent engines and the ring controller for ``ring_*``. The Liberty views carry the insertion delay in their clock arcs, so the chip's timing with those views sees it without further setup.
 

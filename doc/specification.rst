@@ -231,28 +231,31 @@ We assume the chip feeds the block from horizontal TopMetal2 straps 10 um wide, 
 Where the power goes
 --------------------
 
-One engine draws 89.2 mW at the typical corner over the bench's workload run (signoff-8), and about three quarters of it is clocking. The table comes from sign-off's per-instance power, summed by ``make power-breakdown`` (run power-1).
+One engine draws 69.4 mW at the typical corner over the bench's workload run in version 1.1 (signoff-10), against 89.2 mW in version 1.0.1 (signoff-8). The tables come from sign-off's per-instance power, summed by ``make power-breakdown`` (runs power-1 and power-3).
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - mW
-     - Share
-   * - Scan flops (7,663), of which the 4,500 on the free-running trunk take 33.8
-     - 38.9
-     - 44%
-   * - Clock tree repeaters (2,132, of them 1,724 ``sg13g2_buf_16``)
-     - 28.0
-     - 31%
+     - Version 1.0.1 mW
+     - Version 1.1 mW
+   * - Scan flops (7,663); on the free-running trunk 4,500
+     - 38.9; trunk 33.8
+     - 32.1; trunk 27.5
+   * - Clock tree repeaters
+     - 28.0 (2,132, of them 1,724 ``sg13g2_buf_16``)
+     - 14.8 (2,176, of them 146 ``sg13g2_buf_16``)
    * - Other logic, buffers and hold cells
      - 17.1
-     - 19%
+     - 17.3
    * - Macros (eight)
      - 5.2
-     - 6%
+     - 5.2
+   * - Total
+     - 89.2
+     - 69.4
 
-The product array holds 2,044 of the free-running flops (17.6 mW), and they take new data in every cycle. The free-running flops that hold their value through an enable draw only about 1.5 mW, so gating more of the trunk saves little. The clock tree is the larger lever, since the tree builder was given no buffer list and built it of the kit's largest buffer. The internal power of the flops was not split by pin.
+Version 1.1 took the clock tree's repeaters down by giving the tree builder smaller buffers for the leaves and the trunk, and the flops' internal power down by the Q-only flop (power-2, power-3). The product array holds 2,044 of the free-running flops (13.9 mW in version 1.1), and they take new data in every cycle. The free-running flops that hold their value through an enable draw only about 1.5 mW, so gating more of the trunk would save little. The internal power of the flops was not split by pin.
 
 Clock tree and scan
 -------------------
@@ -263,6 +266,8 @@ Synthesis maps every flop to the Q-only ``sg13g2_dfrbpq_1``, and every flop beco
 
 Repair on the routed database
 -----------------------------
+
+Global routing derates Metal2 to 0.65, Metal3 to 0.5 and Metal4 and Metal5 to 0.15, and from version 1.1 runs without the detailed router's pin access: with it, the timing repair after global routing stopped at the same point in two runs of version 1.1's netlist (DRT-9419, the incremental pin access looking for a cell that the repair's own legalisation had moved). Global routing then reaches each pin from the cell's LEF, and the detailed router computes its own pin access as before.
 
 Timing and the electrical limits are judged once more after detailed routing, on parasitics extracted with the sign-off rules and scaled as sign-off scales them, and the last misses are repaired there in rounds, each in a session of its own and each followed by routing of the nets it touched. A first round repairs slew and capacitance, timing rounds repair setup and hold, a closing round repairs slew and capacitance once more, and a last timing round follows where that left a miss; diodes then go on the nets that break the antenna rule.
 
