@@ -102,7 +102,7 @@ Version 1.0.1 drew 89.2 mW and dropped 0.94 mV on ``VDD`` and 0.76 mV on ``VSS``
 
 Fed over the full length of its stripes instead, the block dropped 0.94 mV on ``VDD`` and 0.70 mV on ``VSS`` (signoff-6, on the layout of version 1.0). The TopMetal1 stripes are wide and thick enough that the feed pattern hardly matters: the drop comes from the Metal1 rails between stripes. No TopMetal1 segment carries more than 0.35 mA, so each crossing takes less than 1 mA, well within one TopVia2 cut (10 mA).
 
-The block's DC current density was checked on the same currents against the technology LEF's limits, for every segment and via of both nets, the macros' supply pins included (``make check-em``, run ``em-1`` on the layout of release-2). The worst figures are 24% of the limit on Metal1 (``VDD`` at the supply pin of a clock buffer), 2.5% on the via stacks from Metal1 to TopMetal1, 0.8% on TopMetal1 and below 0.2% on the macros' Metal4 pins and the Metal5 straps.
+The block's DC current density was checked on the same currents against the technology LEF's limits, for every segment and via of both nets, the macros' supply pins included (``make check-em``, run by ``make signoff`` after signoff-10 in release-3). The worst figures are 18% of the limit on Metal1 (``VDD`` at the supply pin of a leaf clock buffer), 2.0% on the via stacks from Metal1 to TopMetal1, 0.6% on TopMetal1 and below 0.2% on the macros' Metal4 pins and the Metal5 straps. Version 1.0.1's worst was 24%, also at a clock buffer's supply pin (em-1).
 
 Six engines draw about 0.42 W at the typical corner on that workload (six times the figure of signoff-10), against 0.54 W with version 1.0.1.
 
