@@ -68,3 +68,14 @@ Own checks, run by ``make signoff`` beside and after the sign-off command:
    signoff.sh: 0 of 8 steps failed
 
 The flow time that ``signoff.sh`` prints counts only the second invocation. The power breakdown of this layout is power-3; the hand-off views are views-5.
+
+signoff-11
+----------
+
+``signoff run signoff/fringe_engine.toml --release -j 8 -D results=CLONE/build/flow/results/ihp-sg13g2/fringe_engine/base --out build/signoff/release11``, from the working checkout at commit 11576c1 (whose ``runs/signoff.csv`` is signoff-10's), on the clone's final database and GDS. It took 18 minutes (DRC 1,045 s; the kit's extra rules, which ran in signoff-10 on the same GDS, are skipped here for a layout of more than 10,000 cells) and ended SIGNOFF PASS with 30 groups passed, lock and record (17 of 17 figures within 2% of ``runs/signoff.csv``) among them, and the goal on ``power_mw`` with the other eight. frozen, rebuilt, levels and faults had nothing to judge.
+
+::
+
+   SIGNOFF PASS fringe_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+In both runs the DRC check notes that it did not check density and did not look inside the kit's macros.
