@@ -56,6 +56,6 @@ Where the 19.8 mW went:
 
 - Clock tree repeaters, 13.2 mW: the free-running ``core_clk`` tree from 25.37 to 13.44 mW, the gated branches from 2.24 to 1.17 mW, the ``ring_clk`` tree from 0.41 to 0.21 mW. The clock nets' own switching hardly changed; the buffers' internal power did.
 - Scan flops, 6.7 mW: the free-running flops from 33.77 to 27.53 mW (the product array's 2,044 from 17.59 to 13.86 mW), the gated ones from 5.10 to 4.60 mW.
-- The repair added 361 hold delay cells (+0.26 mW); the longer clock insertion of the smaller buffers spreads the clock arrivals at the ports and between gated and free-running branches more widely.
+- The repair added 361 more hold delay cells than in version 1.0.1 (+0.26 mW); the wider spread of clock arrivals with the smaller buffers is the likely cause, which was not traced path by path.
 
 Left as they were: the product array (27.4 mW with its logic, 39% of the block) takes new data every cycle; the trunk flops that hold their value through an enable still come to about 1.5 mW; no cell was sized down for power. These are the next candidates if the budget falls further.
