@@ -3,7 +3,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/fringe_engine.toml
 PYTHON ?= python3
 
-.PHONY: eco-source eco-bench eco-function eco-mutants power-estimate all test ci cases model-test bench ring6 mutants early signoff clean list-own-checks-layout list-own-checks-signoff scan-shift-final reset-xcheck chip-feeds check-em stage-hashes exceptions scan-enable-timing power-breakdown
+.PHONY: list-eco-values eco-layout eco-finish eco-synth eco-source eco-bench eco-function eco-mutants power-estimate all test ci cases model-test bench ring6 mutants early signoff clean list-own-checks-layout list-own-checks-signoff scan-shift-final reset-xcheck chip-feeds check-em stage-hashes exceptions scan-enable-timing power-breakdown
 
 all: test
 
@@ -50,11 +50,17 @@ list-own-checks-layout:
 list-own-checks-signoff:
 	@echo $(OWN_CHECKS_SIGNOFF)
 
+SCAN_SHIFT_BUILD ?= build/scan_shift
+
 scan-shift-final:
-	$(PYTHON) scripts/scan_shift.py --netlist $(FLOW_RESULTS)/6_final.v --chains $(FLOW_RESULTS)/3_scan_chains.txt
+	$(PYTHON) scripts/scan_shift.py --netlist $(FLOW_RESULTS)/6_final.v --chains $(FLOW_RESULTS)/3_scan_chains.txt \
+	  --build $(SCAN_SHIFT_BUILD)
+
+RESET_XCHECK_DESIGN ?= design.json
+RESET_XCHECK_BUILD ?= build/reset_xcheck
 
 reset-xcheck:
-	$(PYTHON) scripts/reset_xcheck.py
+	$(PYTHON) scripts/reset_xcheck.py --design $(RESET_XCHECK_DESIGN) --build $(RESET_XCHECK_BUILD)
 
 # The chip's TopMetal2 straps that feed the block, as sign-off's power sources
 FEED_PITCH ?= 200
@@ -94,7 +100,7 @@ exceptions: memories
 	done
 
 # Scan enable paths at the shift clock, which both sign-off modes hold constant
-SCAN_ENABLE_REPORTS := build/scan_enable
+SCAN_ENABLE_REPORTS ?= build/scan_enable
 
 scan-enable-timing:
 	mkdir -p $(SCAN_ENABLE_REPORTS)
@@ -160,5 +166,58 @@ eco-function: eco-source
 eco-mutants: eco-source
 	$(SIGNOFF) run eco/mutants_changed.toml --only design,bench,mutants -j 6 --out build/signoff/eco_mutants_changed
 
+# Synthesis of the patched RTL by the flow's own synthesis step, in a build
+# folder of its own. Its netlist is the ECO's files.synth, and it gives the
+# names that the new registers take in the layout. The flow never places it.
+ECO_FLOW := $(abspath build/eco/flow)
+ECO_RTL_FILES := $(addprefix $(abspath $(ECO_SOURCE))/,$(shell grep -v -e '^\s*//' -e '^\s*[-+]' -e '^\s*$$$$' rtl/files.f))
+
+eco-synth: eco-source
+	$(MAKE) synth FLOW_BUILD=$(ECO_FLOW) RTL_FILES="$(ECO_RTL_FILES)"
+
+# The layout ECO: eco/layout.tcl on version 1.1's routed database, in the
+# ORFS variant 'layout' of the ECO's build folder, then the flow's own final
+# report and GDS on its result. It reruns when the content of the start
+# database, its chain list or the script changes.
+ECO_SYNTH := $(ECO_FLOW)/results/ihp-sg13g2/fringe_engine/base/1_2_yosys.v
+ECO_LAYOUT := $(ECO_FLOW)/results/ihp-sg13g2/fringe_engine/layout
+ECO_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(ECO_FLOW) FLOW_VARIANT=layout FRINGE_ROOT=$(CURDIR) FRINGE_VERILOG_FILES="$(ECO_RTL_FILES)" \
+  LAGS=$(LAGS) NUM_CORES=$(FLOW_THREADS)
+ECO_STAMP := $(PYTHON) eco/stamp.py
+
+eco-layout: eco-synth finish
+	mkdir -p $(ECO_LAYOUT)
+	$(ECO_STAMP) --stamp $(ECO_FLOW)/stamps/layout.sha256 \
+	  --inputs $(FINAL_ODB) $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/3_scan_chains.txt eco/layout.tcl eco/antenna.tcl \
+	    eco/place.tcl $(FLOW_SETTINGS) \
+	  --outputs $(ECO_LAYOUT)/5_route.odb $(ECO_LAYOUT)/3_scan_chains.txt $(ECO_LAYOUT)/eco_record.toml \
+	    $(ECO_LAYOUT)/eco_antenna.toml -- \
+	  sh -c 'cp $(FINAL_ODB) $(ECO_LAYOUT)/eco_start.odb && cp $(FLOW_RESULTS)/6_final.sdc $(ECO_LAYOUT)/eco_start.sdc && \
+	    $(ECO_ORFS) ECO_START=eco_start ECO_CHAINS=$(FLOW_RESULTS)/3_scan_chains.txt \
+	      ECO_RECORD=$(ECO_LAYOUT)/eco_record.toml run RUN_SCRIPT=$(CURDIR)/eco/layout.tcl RUN_LOG_NAME_STEM=eco_layout && \
+	    $(ECO_ORFS) ECO_START=eco_start ECO_ANTENNA_RECORD=$(ECO_LAYOUT)/eco_antenna.toml \
+	      run RUN_SCRIPT=$(CURDIR)/eco/antenna.tcl RUN_LOG_NAME_STEM=eco_antenna'
+
+# The own checks on the ECO's layout: the same make targets as version 1.1's,
+# pointed at the ECO's results, its patched RTL and its sign-off run
+ECO_SIGNOFF_OUT := build/signoff/fringe_engine_eco
+ECO_OWN_VALUES := SKIP_FLOW_DEPS=1 FLOW_RESULTS=$(ECO_LAYOUT) FINAL_ODB=$(ECO_LAYOUT)/6_final.odb PLACED_ODB=$(ECO_LAYOUT)/6_final.odb \
+  BANK_NETLIST=$(ECO_LAYOUT)/6_final.v SCAN_SHIFT_BUILD=build/eco/scan_shift \
+  RESET_XCHECK_DESIGN=eco/design.json RESET_XCHECK_BUILD=build/eco/reset_xcheck \
+  SIGNOFF_PARASITICS=$(CURDIR)/$(ECO_SIGNOFF_OUT)/parasitics CLOCK_REPORTS=$(CURDIR)/build/eco/clock_report \
+  LIST_REGISTERS=$(CURDIR)/eco/new_registers.txt EM_ODB=$(ECO_LAYOUT)/6_final.odb EM_IR=$(ECO_SIGNOFF_OUT)/ir \
+  EM_OUT=build/eco/em SCAN_ENABLE_REPORTS=build/eco/scan_enable
+
+list-eco-values:
+	@echo '$(ECO_OWN_VALUES)'
+
+eco-finish: eco-layout
+	$(ECO_STAMP) --stamp $(ECO_FLOW)/stamps/finish.sha256 \
+	  --inputs $(ECO_LAYOUT)/5_route.odb $(ECO_LAYOUT)/5_route.sdc $(FLOW_SETTINGS) \
+	  --outputs $(ECO_LAYOUT)/6_final.odb $(ECO_LAYOUT)/6_final.gds $(ECO_LAYOUT)/6_final.v -- \
+	  sh -c '$(ECO_ORFS) $(FINISH_VALUES) -o $(ECO_LAYOUT)/5_route.odb -o $(ECO_LAYOUT)/5_route.sdc finish && \
+	    python3 flow/gds_dates.py $(ECO_LAYOUT)/6_final.gds'
+
 clean:
-	rm -rf build/signoff build/flow
+	rm -rf build/signoff build/flow build/eco

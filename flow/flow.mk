@@ -84,11 +84,15 @@ gate: place
 	  --fast-libs "$$($(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')" \
 	  --logs $(FLOW_BUILD)/gate --threads $(FLOW_THREADS)
 
-check-floorplan: place
+# SKIP_FLOW_DEPS=1 checks a database made elsewhere (the ECO's) without the
+# flow's stages behind it
+check-floorplan: $(if $(SKIP_FLOW_DEPS),,place)
 	python3 $(FRINGE_ROOT)/scripts/check_floorplan.py --odb $(PLACED_ODB) --config $(FRINGE_ROOT)/flow/config.mk $(SCAN_STATE)
 
-check-bank-registers: synth
-	python3 $(FRINGE_ROOT)/scripts/check_bank_registers.py $(FLOW_RESULTS)/1_2_yosys.v
+BANK_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
+
+check-bank-registers: $(if $(SKIP_FLOW_DEPS),,synth)
+	python3 $(FRINGE_ROOT)/scripts/check_bank_registers.py $(BANK_NETLIST)
 
 check-withdrawn: place
 	python3 $(FRINGE_ROOT)/scripts/check_withdrawn.py $(FLOW_BUILD) $(FRINGE_ROOT)/flow/config.mk
@@ -98,14 +102,15 @@ flow-gate: gate check-floorplan check-withdrawn
 # Clock trees of the final layout, one corner a session, on sign-off's parasitics
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_PARASITICS ?= $(FRINGE_ROOT)/build/signoff/fringe_engine/parasitics
-CLOCK_REPORTS := $(FRINGE_ROOT)/build/clock_report
+CLOCK_REPORTS ?= $(FRINGE_ROOT)/build/clock_report
+LIST_REGISTERS ?=
 
 clock-report:
 	mkdir -p $(CLOCK_REPORTS)
-	cd $(FRINGE_ROOT) && ODB=$(FINAL_ODB) CORNER=slow SPEF=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
+	cd $(FRINGE_ROOT) && LIST_REGISTERS='$(LIST_REGISTERS)' ODB=$(FINAL_ODB) CORNER=slow SPEF=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
 	  REPORT=$(CLOCK_REPORTS)/slow.txt openroad -no_splash -exit scripts/clock_report.tcl >$(CLOCK_REPORTS)/slow.log 2>&1; \
 	  slow=$$?; cat $(CLOCK_REPORTS)/slow.txt 2>/dev/null || tail -5 $(CLOCK_REPORTS)/slow.log; \
-	  ODB=$(FINAL_ODB) CORNER=fast SPEF=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef \
+	  LIST_REGISTERS='$(LIST_REGISTERS)' ODB=$(FINAL_ODB) CORNER=fast SPEF=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef \
 	  REPORT=$(CLOCK_REPORTS)/fast.txt openroad -no_splash -exit scripts/clock_report.tcl >$(CLOCK_REPORTS)/fast.log 2>&1; \
 	  fast=$$?; cat $(CLOCK_REPORTS)/fast.txt 2>/dev/null || tail -5 $(CLOCK_REPORTS)/fast.log; \
 	  [ $$slow -eq 0 ] && [ $$fast -eq 0 ]

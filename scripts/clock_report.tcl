@@ -5,6 +5,9 @@
 # placement estimate). It lists the latency of every flop's clock pin and of
 # each macro clock pin, and fails when a macro's clock arrives later than the
 # earliest register that captures its read data, or when a figure is missing.
+# With LIST_REGISTERS (a file of register names, one a line), each register is
+# listed with its clock leaf, the leaf's sink count, the latency and the slew
+# at its clock pin; a name that is not found fails.
 
 set corner $::env(CORNER)
 set libraries [dict create \
@@ -114,6 +117,33 @@ foreach inst [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
     }
     puts $out [format "%s %-40s %.3f ns, earliest of %d read registers %.3f ns" \
       $verdict "$name/$pin_name" $latency [llength $readers] $first]
+  }
+}
+# Registers listed one by one
+if {[info exists ::env(LIST_REGISTERS)] && $::env(LIST_REGISTERS) ne ""} {
+  set stream [open $::env(LIST_REGISTERS)]
+  set names [lsearch -all -inline -not [split [string trim [read $stream]] \n] {}]
+  close $stream
+  foreach name $names {
+    set cells [get_cells -quiet [string map {[ {\[} ] {\]}} $name]]
+    if {[llength $cells] != 1} {
+      puts $out "FAIL no register $name"
+      incr failures
+      continue
+    }
+    foreach cell $cells {
+      set pin [get_pins -of_objects $cell -filter "direction == input && is_clock"]
+      set net [get_nets -of_objects $pin]
+      set sinks [llength [get_pins -of_objects $net -filter "direction == input"]]
+      set slew [get_property $pin slew_max_rise]
+      if {$slew eq ""} {
+        puts $out "FAIL no slew at [get_full_name $pin]"
+        incr failures
+        continue
+      }
+      puts $out [format "register %-52s leaf %-32s sinks %d latency %.3f..%.3f ns slew %.3f ns" \
+        [get_full_name $cell] [get_full_name $net] $sinks [arrival $pin min] [arrival $pin max] $slew]
+    }
   }
 }
 puts $out "clock_report: [expr {$failures ? "FAIL" : "PASS"}] ($failures failures)"

@@ -82,6 +82,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--files", action="append", default=[], help="extra file list to compile after the RTL")
     parser.add_argument("--define", action="append", default=[], help="NAME or NAME=VALUE for the testbench and RTL")
+    parser.add_argument("--design", default="design.json", help="design description whose RTL is simulated")
     parser.add_argument("--build", default=str(ROOT / "build" / "reset_xcheck"))
     parser.add_argument("--timeout", type=int, default=600, help="seconds for compile and for run")
     args = parser.parse_args()
@@ -92,12 +93,12 @@ def main():
         version = subprocess.run([iverilog, "-V"], capture_output=True, text=True).stdout.splitlines()
         print(f"reset_xcheck: {version[0] if version else 'iverilog of unknown version'}")
 
-        design = json.loads((ROOT / "design.json").read_text())
+        design = json.loads((ROOT / args.design).read_text())
         top = design["top"]
         rtl = [ROOT / name for name in design["files"]]
         for path in rtl:
             if not path.is_file():
-                raise CheckError(f"design.json names {path}, which does not exist")
+                raise CheckError(f"{args.design} names {path}, which does not exist")
         extra = [path for name in args.files for path in read_list(name)]
         cells = pathlib.Path(os.environ.get("PDK_ROOT", "/PDK_ROOT-is-unset")) / CELLS
         models = [MACRO_MODEL, cells / "sg13g2_stdcell.v", cells / "sg13g2_udp.v"]
@@ -110,7 +111,7 @@ def main():
         print("RESET XCHECK FAIL: nothing was simulated")
         return 1
 
-    build = pathlib.Path(args.build)
+    build = pathlib.Path(args.build).resolve()
     build.mkdir(parents=True, exist_ok=True)
     image = build / "reset_xcheck.vvp"
     if image.exists():
