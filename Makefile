@@ -203,7 +203,7 @@ eco-layout: eco-synth finish
 # pointed at the ECO's results, its patched RTL and its sign-off run
 ECO_SIGNOFF_OUT := build/signoff/fringe_engine_eco
 ECO_OWN_VALUES := SKIP_FLOW_DEPS=1 FLOW_RESULTS=$(ECO_LAYOUT) FINAL_ODB=$(ECO_LAYOUT)/6_final.odb PLACED_ODB=$(ECO_LAYOUT)/6_final.odb \
-  BANK_NETLIST=$(ECO_LAYOUT)/6_final.v SCAN_SHIFT_BUILD=build/eco/scan_shift \
+  BANK_NETLIST=$(ECO_SYNTH) SCAN_SHIFT_BUILD=build/eco/scan_shift \
   RESET_XCHECK_DESIGN=eco/design.json RESET_XCHECK_BUILD=build/eco/reset_xcheck \
   SIGNOFF_PARASITICS=$(CURDIR)/$(ECO_SIGNOFF_OUT)/parasitics CLOCK_REPORTS=$(CURDIR)/build/eco/clock_report \
   LIST_REGISTERS=$(CURDIR)/eco/new_registers.txt EM_ODB=$(ECO_LAYOUT)/6_final.odb EM_IR=$(ECO_SIGNOFF_OUT)/ir \
