@@ -114,7 +114,7 @@ On the flow's placed netlist (``make scan-shift-placed``, which writes ``3_place
 Four-state reset simulation
 ---------------------------
 
-``scripts/reset_xcheck.py`` compiles the RTL of ``design.json`` with default parameters in Icarus Verilog 13 (``iverilog -g2012``). The testbench's SRAM model, the kit's Verilog models of the standard cells (for the clock gate that the RTL instantiates) and the small testbench in ``tests/reset_xcheck`` are compiled with it. Every input and every register starts at X. The clocks run at 8.533 ns and 40 ns. At 2 ns both resets are asserted and the other inputs take their idle values:
+``scripts/reset_xcheck.py`` compiles the RTL of ``design.json`` (or of another design description given with ``--design``, such as ``eco/design.json`` for version 1.2's patched copy) with default parameters in Icarus Verilog 13 (``iverilog -g2012``). The testbench's SRAM model, the kit's Verilog models of the standard cells (for the clock gate that the RTL instantiates) and the small testbench in ``tests/reset_xcheck`` are compiled with it. Every input and every register starts at X. The clocks run at 8.533 ns and 40 ns. At 2 ns both resets are asserted and the other inputs take their idle values:
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +148,7 @@ The script reads the top's output ports from the RTL and fails when the testbenc
 
 .. code-block:: sh
 
-   python3 scripts/reset_xcheck.py [--build DIR] [--files LIST] [--define NAME=VALUE]
+   python3 scripts/reset_xcheck.py [--design JSON] [--build DIR] [--files LIST] [--define NAME=VALUE]
    sh tests/test_reset_xcheck.sh
 
 ``--files`` adds a file list after the RTL and ``--define`` passes a macro to the compiler. The testbench instantiates the module named by ``DUT`` (``fringe_engine`` by default).
