@@ -106,7 +106,7 @@ The plan was reviewed by reading, before design work, against the requirements. 
      - Version 1.2 adds the count of dropped reports at ring address 0x18. The count is made in the core domain, and eight bits sampled straight from the counter by ``ring_clk`` can be caught while they change and read as a value that the counter never held (0x7F to 0x80 read as 0xFF).
      - serious
      - The count joins the status snapshot as bits [42:35]. The core captures it with the other status fields when it raises the acknowledgement and holds it until the ring's request falls, and the ring takes it on the synchronised acknowledgement, so it crosses by the existing qualified scheme (``u_status_sync.snapshot`` to ``u_status_sync.status_ring``) and no new crossing is added.
-     - Bench run ``backpressure,drops`` of the patched copy (``make eco-bench``): reads of 0x18 while reports are dropped with ``result_ready`` low, and two reads while the waiting reports leave at one beat in 16 cycles. On the edited layout (eco-1), sign-off's crossings check of signoff-13 passed with ``u_status_sync.snapshot`` to ``u_status_sync.status_ring`` under the qualified scheme, bits [42:35] included, and its equiv check proved the edited netlist against the patched RTL's synthesis.
+     - Bench run ``backpressure,drops`` of the patched copy (``make eco-bench``): reads of 0x18 while reports are dropped with ``result_ready`` low, and two reads while the waiting reports leave at one beat in 16 cycles. On the edited layout (eco-1), sign-off's crossings check of signoff-16 passed with ``u_status_sync.snapshot`` to ``u_status_sync.status_ring`` under the qualified scheme, bits [42:35] included, and its equiv check proved the edited netlist against the patched RTL's synthesis.
    * - E2
      - A ring reset alone clears the ring's copy of the snapshot, so for a few ``ring_clk`` cycles 0x18 reads 0 although the core has dropped reports, and software that reads just after its own ring reset takes that for no drops.
      - minor

@@ -376,6 +376,26 @@ Each row is one run that decided something. Figures come from the run's own repo
      - -
      - -
      - ``ir-1.rst``
+   * - eco-1, signoff-14 to signoff-16
+     - 2ad1411, 9be7939
+     - version 1.2: the functional ECO on release-4's routed database (0x18), signed off with the release bars
+     - +0.132
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 4.19 mm2 die
+     - ``eco-1.rst``
+   * - views-7
+     - baa8824
+     - functional and shift-mode views of eco-1, every port compared at three corners
+     - +0.132
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 4.19 mm2 die
+     - ``views-7.rst``
 
 Status
 ------
@@ -387,3 +407,4 @@ Status
 - release-2 is the release run of version 1.0.1, from a clean checkout with the flow of version 1.0. It ended at the other of the two layouts that a rebuild can reach (rebuild-1), and signoff-8 on it ended SIGNOFF PASS with the chip's feed points as the IR check's sources.
 - release-3 is the release run of version 1.1 (clock tree buffers by level, Q-only scan flops, global routing without pin access). signoff-10 on it ended SIGNOFF PASS at 69.40 mW against the 71.4 mW goal.
 - release-4 rebuilt version 1.1 on a new machine and reached a second layout (detailed routing onwards). Version 1.1.1 (views, restart window, the flow's drop report) was released on it: signoff-12 ended SIGNOFF PASS.
+- eco-1 made version 1.2 (ring register 0x18) as a functional ECO on release-4's routed database: 85 cells added, none of version 1.1's moved or removed, 689 fillers gave way, 213 nets rerouted. signoff-16 on it ended SIGNOFF PASS with the release bars (``eco-1.rst``), and signoff-13 signed version 1.1.1's layout off again at the same commit.

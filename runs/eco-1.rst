@@ -67,7 +67,7 @@ Each group's flops go into the chain of the register that they follow, right aft
      - 8
      - 337 to 345
 
-Each new flop takes the nearest leaf of its sibling's tree (``clknet_leaf_*_core_clk_regs`` or ``clknet_leaf_*_ring_clk``) that has fewer than 8 sinks, chosen after placement. Nine leaves took them and now drive 6 to 8 sinks. The clock report (below) lists each new register with its leaf, latency and slew.
+Each new flop takes the nearest leaf of its sibling's tree (``clknet_leaf_*_core_clk_regs`` or ``clknet_leaf_*_ring_clk``) that has fewer than 8 sinks, chosen after placement. Nine leaves took them and now drive 6 to 8 sinks. The clock report (below) lists each new register with its leaf, latency and slew. ``eco-1-record.toml`` and ``eco-1-antenna.toml`` are copies of the stage's records: new cells, chains with their new lengths, each register's leaf, the loads moved behind new buffers, the diodes and the fillers that gave way.
 
 Placement
 ---------
@@ -79,7 +79,15 @@ Routing and antennas
 
 143 nets changed pins (the new nets, the read data nets of ``read_value``, the stitched scan nets and the three nets that lost a load); the 58 of them that had wires lost them, and incremental global routing and detailed routing routed them (0 violations after the fifth pass). The router's antenna check then found 2 nets, ``drops_since_reset[1]`` and ``[4]``, whose Metal3 runs to scan inputs broke the cumulative ratio (up to 880 against 200). ``eco/antenna.tcl`` let 19 fillers near those pins give way, kept every other cell LOCKED, and ``repair_antennas`` placed 10 diodes; 5 new fill cells took the rest of the sites. After one more detailed route the check was clean. In all 689 fillers of version 1.1 gave way (``eco/fillers_given_way.txt``).
 
-Sign-off's frozen check counts no filler cells and failed a first ``--release`` run, which named the 689 fillers under ``[frozen]`` ``except``, with "names that match no change"; that run was stopped during DRC, the list moved to ``eco/fillers_given_way.txt``, and signoff-13 was run again.
+Sign-off runs
+-------------
+
+- A first ``signoff run signoff/fringe_engine_eco.toml --release``, at commit baa8824, failed ``frozen``: it named the 689 fillers under ``[frozen]`` ``except``, and the check, which counts no filler cells, failed them as names that match no change. It was stopped during DRC. The list moved to ``eco/fillers_given_way.txt`` (commit 2ad1411), and ``signoff --only frozen,goals`` then passed ``frozen`` with cells_added 85, cells_removed 0, cells_moved 0, cells_resized 0 and nets_rerouted 213.
+- A second ``--release`` run at commit 2ad1411 passed 30 groups and failed ``record`` only, since ``runs/signoff.csv`` had no row for ``fringe_engine_eco`` (1,866 s to LVS, DRC after it).
+- signoff-13 is version 1.1.1's sign-off repeated at commit 9be7939, on the same build's layout (``signoff run signoff/fringe_engine.toml --release``): SIGNOFF PASS, 30 groups, the same figures as signoff-12 (setup +0.12861 ns, hold +0.039191 ns, 69.411 mW). So the commit that carries version 1.2 still signs off version 1.1.1.
+- signoff-14: the whole run of the ECO's configuration with ``--record`` at commit 9be7939, beside signoff-13. Every group that it reached passed (28, among them equiv, rtl, frozen, crossings, gatesim, lvs, ir and power), but without ``--release`` the DRC includes the kit's extra rules, which took 2.5 hours on version 1.1's layout in release-3, and the run was stopped after 53 minutes in them, before it wrote its figures. The kit's extra DRC rules have therefore not been run to the end on version 1.2's GDS.
+- signoff-15: ``--record --only bench,size,placement,routing,slack,exceptions,constrained,power,parasitics,corners,clocks``, which wrote the ECO's row of ``runs/signoff.csv``. SIGNOFF15
+- signoff-16: ``signoff run signoff/fringe_engine_eco.toml --release`` with that row committed. SIGNOFF16
 
 Before and after
 ----------------
@@ -89,7 +97,28 @@ SIGNOFF_TABLE
 Own checks on the edited layout
 -------------------------------
 
-OWN_CHECKS
+The same make targets as version 1.1's, pointed at the ECO's results by ``make list-eco-values``, at commit 2ad1411, the last three on the parasitics and supply currents of the ECO's second ``--release`` run (below), which passed every group but ``record``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``scan-shift-final``
+     - SCAN SHIFT PASS: 9 chains, longest 924, 1,948 shift cycles, on the edited ``6_final.v`` and the new chain list
+   * - ``reset-xcheck``
+     - RESET XCHECK PASS on the patched RTL (``eco/design.json``): 6 control outputs known on all 1,213 edges after both resets release
+   * - ``check-floorplan``
+     - PASS on the edited ``6_final.odb``: 7,687 flops, all scan flops, all on a chain; core chains 915 916 916 924 915 924 916 916, ring 345
+   * - ``check-bank-registers``
+     - PASS on the patched RTL's synthesis, 2,052 registers in 4 banks, 0 violations. On the edited ``6_final.v`` it reported 90 cross-bank paths, all through scan inputs (``SCD``), which the check follows; version 1.1's check runs on its synthesis netlist as well
+   * - ``clock-report``
+     - PASS at both corners. Slow: ``core_clk`` 7,342 flops, insertion 2.461 / 2.864 / 3.540 ns (min / mean / max), skew 1.079 ns (1.066 before); ``ring_clk`` 345 flops, 0.892 / 1.073 / 1.284 ns. Fast: ``core_clk`` 1.030 / 1.191 / 1.482 ns, ``ring_clk`` 0.365 / 0.456 / 0.580 ns. Every macro clock ahead of its read registers. The 24 new registers are listed (``eco/new_registers.txt``, excerpt in ``eco-1-clock.txt``) on leaves of 6 to 8 sinks: at the slow corner ``core_clk`` latency 2.788 to 3.368 ns and ``ring_clk`` 1.075 to 1.199 ns, clock pin slew 95 to 114 ps; at the fast corner 1.162 to 1.358 ns and 0.460 to 0.517 ns, 41 to 49 ps. A list with a register that does not exist fails the report (seen once)
+   * - ``check-em``
+     - PASS, 914,232 segments and vias, worst 0.1811 of the limit (0.1807 before)
+   * - ``scan-enable-timing``
+     - PASS: setup +25.147 ns (slow), hold +0.483 ns (slow) and +0.192 ns (fast)
+
 
 Results
 -------

@@ -14,3 +14,18 @@ fringe_engine,setup_slack_ns,0.048808
 fringe_engine,synth_cells,127927
 fringe_engine,timed_endpoints,46878
 fringe_engine,wire_length_um,3.19151e+06
+fringe_engine_eco,bench_loop_latency_cycles,5
+fringe_engine_eco,bench_report_latency_cycles,4691
+fringe_engine_eco,cell_area_um2,1.17745e+06
+fringe_engine_eco,core_area_um2,4.09529e+06
+fringe_engine_eco,die_area_um2,4.18528e+06
+fringe_engine_eco,excepted_endpoints,16022
+fringe_engine_eco,exceptions,11
+fringe_engine_eco,hold_slack_ns,0.039191
+fringe_engine_eco,max_delays_ns,107.799
+fringe_engine_eco,period_ns,8.533
+fringe_engine_eco,power_mw,69.5434
+fringe_engine_eco,setup_slack_ns,0.132493
+fringe_engine_eco,synth_cells,128303
+fringe_engine_eco,timed_endpoints,47022
+fringe_engine_eco,wire_length_um,3.21299e+06

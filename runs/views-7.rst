@@ -35,4 +35,4 @@ What moved at the ports, version 1.2 against version 1.1.1's views (views-6), fu
      - 3.177 ns
      - the new sinks on nine leaves
 
-The setup arcs of ``ring_in[6]`` and ``ring_in[5]`` grew by 0.087 and 0.080 ns, and every other arc moved by less than 0.05 ns. Sign-off's port budgets hold in version 1.2 (signoff-13), but a chip that was timed with version 1.1.1's views must be timed again with version 1.2's.
+The setup arcs of ``ring_in[6]`` and ``ring_in[5]`` grew by 0.087 and 0.080 ns, and every other arc moved by less than 0.05 ns. Sign-off's port budgets hold in version 1.2 (signoff-16), but a chip that was timed with version 1.1.1's views must be timed again with version 1.2's.
