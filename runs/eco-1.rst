@@ -1,5 +1,5 @@
 eco-1: version 1.2 as a functional ECO on version 1.1's routed database
-=====================================================================
+=======================================================================
 
 Version 1.2 adds ring register 0x18, the number of reports dropped since core reset, saturating at 255 (*Interface and behaviour*, Dropped report count). The RTL, bench, model and cases of version 1.1 stay frozen; the change lives as patches in ``eco/``, which ``make eco-source`` applies to a copy in ``build/eco/source``. This run made the change on version 1.1's routed database without resynthesising the block, and signed the result off.
 
@@ -86,13 +86,77 @@ Sign-off runs
 - A second ``--release`` run at commit 2ad1411 passed 30 groups and failed ``record`` only, since ``runs/signoff.csv`` had no row for ``fringe_engine_eco`` (1,866 s to LVS, DRC after it).
 - signoff-13 is version 1.1.1's sign-off repeated at commit 9be7939, on the same build's layout (``signoff run signoff/fringe_engine.toml --release``): SIGNOFF PASS, 30 groups, the same figures as signoff-12 (setup +0.12861 ns, hold +0.039191 ns, 69.411 mW). So the commit that carries version 1.2 still signs off version 1.1.1.
 - signoff-14: the whole run of the ECO's configuration with ``--record`` at commit 9be7939, beside signoff-13. Every group that it reached passed (28, among them equiv, rtl, frozen, crossings, gatesim, lvs, ir and power), but without ``--release`` the DRC includes the kit's extra rules, which took 2.5 hours on version 1.1's layout in release-3, and the run was stopped after 53 minutes in them, before it wrote its figures. The kit's extra DRC rules have therefore not been run to the end on version 1.2's GDS.
-- signoff-15: ``--record --only bench,size,placement,routing,slack,exceptions,constrained,power,parasitics,corners,clocks``, which wrote the ECO's row of ``runs/signoff.csv``. SIGNOFF15
-- signoff-16: ``signoff run signoff/fringe_engine_eco.toml --release`` with that row committed. SIGNOFF16
+- signoff-15: ``--record --only bench,size,placement,routing,slack,exceptions,constrained,power,parasitics,corners,clocks``, which wrote the ECO's row of ``runs/signoff.csv`` (15 figures; commit e403f73). SIGNOFF PARTIAL, 11 groups passed, as a run with ``--only`` is.
+- signoff-16: ``signoff run signoff/fringe_engine_eco.toml --release`` with that row committed, at commit e403f73: SIGNOFF PASS, 31 groups passed (rebuilt, levels and faults not applicable), the lock compared and the record within 2%, 2,060 s. equiv and rtl proved the edited netlist against the patched RTL's synthesis and the patched RTL, frozen found no cell of version 1.1 moved, removed or resized, and the goals held (cells_added 85 of at most 162, cells_moved 0, power 69.54 of at most 71.4 mW).
 
 Before and after
 ----------------
 
-SIGNOFF_TABLE
+Sign-off figures of signoff-12 (version 1.1.1, release-4's layout) and signoff-16 (version 1.2, this layout); IR drop is the worse rail at the chip's feeds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Version 1.1.1 (signoff-12)
+     - Version 1.2
+
+   * - Cells added
+     - -
+     - 85
+   * - Cells removed
+     - -
+     - 0
+   * - Cells moved
+     - -
+     - 0
+   * - Nets rerouted
+     - -
+     - 213
+   * - Registers
+     - 7663
+     - 7687
+   * - Placed cells
+     - 77786
+     - 77881
+   * - Cell area (um2)
+     - 1175083
+     - 1177453
+   * - Wire length (um)
+     - 3190712
+     - 3212992
+   * - Setup slack (ns)
+     - +0.129
+     - +0.132
+   * - Hold slack (ns)
+     - +0.039
+     - +0.039
+   * - Setup, shift, slow (ns)
+     - +16.294
+     - +16.265
+   * - Hold, shift, fast (ns)
+     - +0.039
+     - +0.039
+   * - Timed endpoints
+     - 46878
+     - 47022
+   * - Power (mW)
+     - 69.41
+     - 69.54
+   * - IR drop, worst rail (mV)
+     - 0.808
+     - 0.808
+   * - Clock slew (ps)
+     - 118
+     - 120
+   * - Core clock mean insertion, slow (ns)
+     - 2.859
+     - 2.864
+   * - DRC violations
+     - 0
+     - 0
+
+Besides the 85 cells that sign-off counts, 10 antenna diodes and 48 fill cells were added and 689 fillers of version 1.1 gave way; the frozen check counts neither fill nor diodes. The nets rerouted (213) are more than the 143 whose pins changed, since the detailed router also moved wires beside them.
 
 Own checks on the edited layout
 -------------------------------
