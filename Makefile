@@ -3,26 +3,25 @@ SIGNOFF ?= signoff
 CONFIG := signoff/fringe_engine.toml
 PYTHON ?= python3
 
-.PHONY: list-eco-values eco-layout eco-finish eco-synth eco-source eco-bench eco-function eco-mutants power-estimate all test ci cases model-test bench ring6 mutants early signoff clean list-own-checks-layout list-own-checks-signoff scan-shift-final reset-xcheck chip-feeds check-em stage-hashes exceptions scan-enable-timing power-breakdown
+.PHONY: bench-source power-estimate all test ci cases model-test bench ring6 mutants early signoff clean list-own-checks-layout list-own-checks-signoff scan-shift-final reset-xcheck chip-feeds check-em stage-hashes exceptions scan-enable-timing power-breakdown
 
 all: test
 
 # Reference model and its cases
-cases:
-	$(PYTHON) model/generate_cases.py
+cases: bench-source
 
 model-test:
 	$(PYTHON) -m pytest -q tests
 
 # RTL testbench under sign-off
-bench:
+bench: bench-source
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 # Six engines on one ring, a broadcast restart at many phases against the strobe
 ring6:
 	bash tests/test_ring6.sh
 
-mutants:
+mutants: bench-source
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
 
 # Flow stages
@@ -138,86 +137,23 @@ power-estimate:
 stage-hashes:
 	$(PYTHON) scripts/stage_hashes.py $(FLOW_RESULTS) --out build/stage_hashes.txt
 
-# Version 1.2: the frozen sources copied to build/eco/source with the patches
-# of eco/ applied, and the cases regenerated there by the patched model. The
-# cases of version 1.1 must come out unchanged, apart from their new drops.memh
-# and the cases README.
-ECO_SOURCE := build/eco/source
-ECO_CONFIG := signoff/fringe_engine_eco.toml
-ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch eco/cases.patch
+# The bench of the current RTL: the frozen testbench and cases copied to
+# build/bench with the patches of tests/bench applied, and every case
+# regenerated there by the model. The frozen cases must come out unchanged,
+# apart from their drops.memh and the cases README.
+BENCH_SOURCE := build/bench
+BENCH_PATCHES := tests/bench/tb.patch tests/bench/cases.patch
 
-eco-source:
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)/tests
-	cp -r rtl tb model $(ECO_SOURCE)/
-	cp -r tests/cases $(ECO_SOURCE)/tests/
-	for patch in $(ECO_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
-	sh tests/test_eco_model.sh
-	cd $(ECO_SOURCE)/model && $(PYTHON) -c 'import generate_cases; print(*generate_cases.CASES)' | \
-	  xargs -n 1 -P 6 $(PYTHON) generate_cases.py > ../cases.log
-	diff -r -x README.rst -x drops.memh -x drops -x drop_saturation -x broadcast_twice tests/cases $(ECO_SOURCE)/tests/cases
-
-eco-bench: eco-source
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench -j 6 --out build/signoff/eco_bench
-
-eco-function: eco-source
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/eco_function
-
-eco-mutants: eco-source
-	$(SIGNOFF) run eco/mutants_changed.toml --only design,bench,mutants -j 6 --out build/signoff/eco_mutants_changed
-
-# Synthesis of the patched RTL by the flow's own synthesis step, in a build
-# folder of its own. Its netlist is the ECO's files.synth, and it gives the
-# names that the new registers take in the layout. The flow never places it.
-ECO_FLOW := $(abspath build/eco/flow)
-ECO_RTL_FILES := $(addprefix $(abspath $(ECO_SOURCE))/,$(shell grep -v -e '^\s*//' -e '^\s*[-+]' -e '^\s*$$$$' rtl/files.f))
-
-eco-synth: eco-source
-	$(MAKE) synth FLOW_BUILD=$(ECO_FLOW) RTL_FILES="$(ECO_RTL_FILES)"
-
-# The layout ECO: eco/layout.tcl on version 1.1's routed database, in the
-# ORFS variant 'layout' of the ECO's build folder, then the flow's own final
-# report and GDS on its result. It reruns when the content of the start
-# database, its chain list or the script changes.
-ECO_SYNTH := $(ECO_FLOW)/results/ihp-sg13g2/fringe_engine/base/1_2_yosys.v
-ECO_LAYOUT := $(ECO_FLOW)/results/ihp-sg13g2/fringe_engine/layout
-ECO_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(ECO_FLOW) FLOW_VARIANT=layout FRINGE_ROOT=$(CURDIR) FRINGE_VERILOG_FILES="$(ECO_RTL_FILES)" \
-  LAGS=$(LAGS) NUM_CORES=$(FLOW_THREADS)
-ECO_STAMP := $(PYTHON) eco/stamp.py
-
-eco-layout: eco-synth finish
-	mkdir -p $(ECO_LAYOUT)
-	$(ECO_STAMP) --stamp $(ECO_FLOW)/stamps/layout.sha256 \
-	  --inputs $(FINAL_ODB) $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/3_scan_chains.txt eco/layout.tcl eco/antenna.tcl \
-	    eco/place.tcl $(FLOW_SETTINGS) \
-	  --outputs $(ECO_LAYOUT)/5_route.odb $(ECO_LAYOUT)/3_scan_chains.txt $(ECO_LAYOUT)/eco_record.toml \
-	    $(ECO_LAYOUT)/eco_antenna.toml -- \
-	  sh -c 'cp $(FINAL_ODB) $(ECO_LAYOUT)/eco_start.odb && cp $(FLOW_RESULTS)/6_final.sdc $(ECO_LAYOUT)/eco_start.sdc && \
-	    $(ECO_ORFS) ECO_START=eco_start ECO_CHAINS=$(FLOW_RESULTS)/3_scan_chains.txt \
-	      ECO_RECORD=$(ECO_LAYOUT)/eco_record.toml run RUN_SCRIPT=$(CURDIR)/eco/layout.tcl RUN_LOG_NAME_STEM=eco_layout && \
-	    $(ECO_ORFS) ECO_START=eco_start ECO_ANTENNA_RECORD=$(ECO_LAYOUT)/eco_antenna.toml \
-	      run RUN_SCRIPT=$(CURDIR)/eco/antenna.tcl RUN_LOG_NAME_STEM=eco_antenna'
-
-# The own checks on the ECO's layout: the same make targets as version 1.1's,
-# pointed at the ECO's results, its patched RTL and its sign-off run
-ECO_SIGNOFF_OUT := build/signoff/fringe_engine_eco
-ECO_OWN_VALUES := SKIP_FLOW_DEPS=1 FLOW_RESULTS=$(ECO_LAYOUT) FINAL_ODB=$(ECO_LAYOUT)/6_final.odb PLACED_ODB=$(ECO_LAYOUT)/6_final.odb \
-  BANK_NETLIST=$(ECO_SYNTH) SCAN_SHIFT_BUILD=build/eco/scan_shift \
-  RESET_XCHECK_DESIGN=eco/design.json RESET_XCHECK_BUILD=build/eco/reset_xcheck \
-  SIGNOFF_PARASITICS=$(CURDIR)/$(ECO_SIGNOFF_OUT)/parasitics CLOCK_REPORTS=$(CURDIR)/build/eco/clock_report \
-  LIST_REGISTERS=$(CURDIR)/eco/new_registers.txt EM_ODB=$(ECO_LAYOUT)/6_final.odb EM_IR=$(ECO_SIGNOFF_OUT)/ir \
-  EM_OUT=build/eco/em SCAN_ENABLE_REPORTS=build/eco/scan_enable
-
-list-eco-values:
-	@echo '$(ECO_OWN_VALUES)'
-
-eco-finish: eco-layout
-	$(ECO_STAMP) --stamp $(ECO_FLOW)/stamps/finish.sha256 \
-	  --inputs $(ECO_LAYOUT)/5_route.odb $(ECO_LAYOUT)/5_route.sdc $(FLOW_SETTINGS) \
-	  --outputs $(ECO_LAYOUT)/6_final.odb $(ECO_LAYOUT)/6_final.gds $(ECO_LAYOUT)/6_final.v -- \
-	  sh -c '$(ECO_ORFS) $(FINISH_VALUES) -o $(ECO_LAYOUT)/5_route.odb -o $(ECO_LAYOUT)/5_route.sdc finish && \
-	    python3 flow/gds_dates.py $(ECO_LAYOUT)/6_final.gds'
+bench-source:
+	rm -rf $(BENCH_SOURCE)
+	mkdir -p $(BENCH_SOURCE)/tests
+	cp -r tb $(BENCH_SOURCE)/
+	cp -r tests/cases $(BENCH_SOURCE)/tests/
+	for patch in $(BENCH_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(BENCH_SOURCE) < $$patch || exit 1; done
+	sh tests/test_drop_model.sh
+	cd model && $(PYTHON) -c 'import generate_cases; print(*generate_cases.CASES)' | \
+	  xargs -n 1 -P 6 $(PYTHON) generate_cases.py --output $(CURDIR)/$(BENCH_SOURCE)/tests/cases > $(CURDIR)/$(BENCH_SOURCE)/cases.log
+	diff -r -x README.rst -x drops.memh -x drops -x drop_saturation -x broadcast_twice tests/cases $(BENCH_SOURCE)/tests/cases
 
 clean:
-	rm -rf build/signoff build/flow build/eco
+	rm -rf build/signoff build/flow build/bench

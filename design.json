@@ -49,12 +49,12 @@
   "bench": {
     "top": "fringe_engine_tb",
     "files": [
-      "tb/rm_ihpsg13g2_2p_512x32_model.sv",
-      "tb/fringe_engine_tb.sv"
+      "build/bench/tb/rm_ihpsg13g2_2p_512x32_model.sv",
+      "build/bench/tb/fringe_engine_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/bench/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -64,8 +64,8 @@
       "+test=slip_valid",
       "+test=saturation",
       "+test=edges",
-      "+test=backpressure",
-      "+test=restart",
+      "+test=backpressure,drops",
+      "+test=restart,broadcast_twice",
       "+test=fft_overflow",
       "+test=ring_framing",
       "+test=status",

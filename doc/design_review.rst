@@ -122,3 +122,13 @@ The plan was reviewed by reading, before design work, against the requirements. 
      - minor
      - The count saturates at 255, as the drop count in beat 0 and the fault and framing error counts do.
      - Run ``drop_saturation`` of the patched copy, an extra bench in its coverage and mutant checks and not in CI: 258 reports with ``result_ready`` low throughout and reads after the 1st, 254th, 255th and 256th drop (1, 254, 255, 255). Independent reading: the 0x18 row, the snapshot sentence and the Dropped report count section of the interface specification were read against the patched ``result_stream.sv``, ``status_sync.sv``, ``ring_interface.sv`` and ``fringe_engine.sv`` and the crossing entries of both sign-off configurations. The count steps on the same ``dropping`` term as the drop count in beat 0 (also in a cycle that takes the last beat), only the synchronised core reset clears it, and the eight bits use the existing snapshot handshake, so a read is never torn in normal operation and the ring reset windows in the table hold. Two points of doc/interface.rst are wrong: "From the second edge on, reads return 0" (line 464) fails when ``core_rst_n`` falls within the reset path's delay and setup time before the first ``ring_clk`` edge, because ``u_core_running_sync`` falls asynchronously into the synchronous clear of ``status_ring`` (rtl/status_sync.sv lines 30 to 44), so a read at the second edge can return the old count or the old count with some bits cleared, and at line 454 a header that arrives at the edge at which the engine leaves a ring reset is lost too, not only one that arrives before it. Both points were then corrected in the interface specification. The ECO configuration's lock, design and bench checks were run on the patched copy with two jobs (16 of 16 items passed, and every read of 0x18 in run ``backpressure,drops`` matched), and run ``drop_saturation`` was run alone on the same bench build (BENCH PASS, reads 1, 254, 255 and 255).
+   * - F1
+     - A ring reset asserted in the cycle in which the core takes the held settings set clears ``held_set`` and ``held_count`` asynchronously while ``pending_set``, which only the core reset reaches, samples them. Each of the 104 bits can take the old or the new value, or go metastable, so the core can take a set that neither software nor a reset gave, with a settings count that belongs to neither.
+     - serious
+     - The held set and its count have no asynchronous reset. They keep their value while the ring reset is asserted and are cleared at the first ``ring_clk`` edge after its release, the edge at which the forced transfer raises its request, so a transfer in progress gives the core the whole held set or none of it.
+     - Extra bench ``settings_reset`` (ring reset in the capture cycle, then over several core cycles around it); the reset-domain crossing listing (``make reset-crossings``) before and after the change.
+   * - F2
+     - ``scan_enable`` had its input delay on ``core_clk`` only, and the hold waiver between the two clocks covered its paths into the ``SCE`` pins of the ring chain, so a hold miss there would show only on the tester.
+     - serious
+     - ``scan_enable`` and ``test_mode`` have a second input delay on ``ring_clk`` with the same 40% budget. The paths that start on one clock's delay and end at the other clock's registers are cut, so every ``SCE`` pin is timed for setup and hold against its own clock, and neither the crossing bound nor its hold waiver applies to these paths.
+     - ``make scan-enable-timing``: setup and hold at every ``SCE`` pin and clock gate of both domains, at both corners, on sign-off's parasitics.

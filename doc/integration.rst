@@ -198,7 +198,7 @@ A broadcast packet is acted on by every engine, and a broadcast restart must sta
 
 The first engine learns of strobes through a clock crossing, so the strobe that releases a held restart is not always the first one after the check byte. A check byte that reaches the first engine between 48.533 ns and 57.066 ns before the ``core_clk`` edge that samples a strobe can be released by that strobe or by the next one (*Interface and behaviour*, Restart). In the second case all six engines still restart together, but one period (4.37 us) later. The ring controller cannot see the strobe phase, so its software must accept a broadcast restart that takes effect one strobe late, and must not infer the restart strobe from the time at which it sent the packet. The window counts from the clock edges at the block's registers. At the clock pins both edges lie closer to the strobe edge by the difference of the mean insertion delays, 1.79 ns at the slow corner and 0.74 ns at the fast one (signoff-10). The synchroniser's first flop and the strobe register can also be clocked up to the core skew apart (1.07 ns at the slow corner), so each edge can move outward by that much. The ring controller must send broadcast restarts with the aligned bit 0, and the station must give no strobe off the boundary while a broadcast restart is held, since either can restart the six engines one period apart.
 
-Version 1.2 adds one read-only ring register, 0x18: the number of reports dropped since the last core reset, saturating at 255 (*Interface and behaviour*, Registers and Dropped report count). It comes from the status snapshot like 0x10 to 0x14, so it can be a few microseconds old, and only a core reset clears it. Software that polls it while ``result_ready`` is held low learns of drops that no report carries, since beat 0's drop count leaves only with the next report. Before version 1.2 a read of 0x18 returned 0, as every unused address does. Nothing else moved at the ports: version 1.2 is an ECO on version 1.1's routed database, which keeps the pins, their order, the outline and every cell of version 1.1 in place (sign-off's ``frozen`` check, signoff-16). Its hand-off views are built from the edited layout (views-7).
+Version 1.2 adds one read-only ring register, 0x18: the number of reports dropped since the last core reset, saturating at 255 (*Interface and behaviour*, Registers and Dropped report count). It comes from the status snapshot like 0x10 to 0x14, so a read can lag the count by the snapshot's age (*Interface and behaviour*, Registers), and only a core reset clears it. Software that polls it while ``result_ready`` is held low learns of drops that no report carries, since beat 0's drop count leaves only with the next report. Before version 1.2 a read of 0x18 returned 0, as every unused address does. Nothing else moved at the ports: version 1.2 is an ECO on version 1.1's routed database, which keeps the pins, their order, the outline and every cell of version 1.1 in place (sign-off's ``frozen`` check, signoff-16). Its hand-off views are built from the edited layout (views-7).
 
 Scan
 ----

@@ -390,9 +390,9 @@ Bit 7 of bytes 1 to 4 and bits [6:4] of bytes 2 and 3 are 0. Each engine forward
 - A packet with the served bit set is forwarded unchanged.
 - A broadcast packet is acted on by every engine and forwarded unchanged (see restart below for the one exception). A broadcast read is forwarded unchanged and not acted on.
 - Otherwise, an engine that receives hop count 0 serves the packet: it sets the served bit and, for a read, puts the register value in bytes 2 and 3. An engine that receives a hop count above 0 forwards it decreased by one.
-- When a header or data byte is changed, the check byte is corrected so that a good packet stays good and a bad one stays bad.
+- When a header or data byte is changed, the check byte is corrected so that a good packet stays good and a bad one stays bad, except the broadcast read that replaces a broadcast restart, whose check byte always matches.
 
-A byte sampled from ``ring_in`` at a ``ring_clk`` rising edge appears on ``ring_out`` after that same edge. Idle bytes inside a packet count as packet bytes. An engine acts on a packet only after its check byte has arrived and matches, and every check mismatch counts in the framing error register, whatever the packet's hop count or served bit. A header that arrives in place of bytes 1 to 4 abandons the packet in progress and starts a new one. Abandoned packets and check mismatches count in the framing error register. After its own reset an engine ignores bytes until the next header. ``ring_out`` is a register without asynchronous reset: while ``ring_rst_n`` is low it goes to idle at the next ``ring_clk`` edge, and bytes that arrive during the reset are lost.
+A byte sampled from ``ring_in`` at a ``ring_clk`` rising edge appears on ``ring_out`` after that same edge. Idle bytes inside a packet count as packet bytes. An engine acts on a packet only after its check byte has arrived and matches, and every check mismatch counts in the framing error register, whatever the packet's hop count or served bit. A header that arrives in place of bytes 1 to 4 abandons the packet in progress and starts a new one. Abandoned packets and check mismatches count in the framing error register. After its own reset an engine forwards bytes unchanged, without acting on them, until the next header. ``ring_out`` is a register without asynchronous reset: while ``ring_rst_n`` is low it goes to idle at the next ``ring_clk`` edge, and bytes that arrive during the reset are lost.
 
 Registers
 ~~~~~~~~~
@@ -417,7 +417,7 @@ Registers
      - Valid threshold, low then high byte
    * - 0x10
      - read
-     - Status: locked [0], acquired [1], transfer busy [2] (from an apply until the core's acknowledgement has fallen, including a remembered apply), restart waiting [3] (the core's flag)
+     - Status: locked [0] (``station_lock``), acquired [1] (out of acquisition since the last core reset), transfer busy [2] (current, from the ring: from an apply, or the forced transfer after either reset, until the core's acknowledgement has fallen, including a remembered apply), restart waiting [3] (the core's flag)
    * - 0x11, 0x12
      - read
      - Sequence number of the open plane, low then high byte
@@ -438,16 +438,16 @@ Registers
      - Framing errors since ring reset (saturates at 255)
    * - 0x18
      - read
-     - Reports dropped since core reset (saturates at 255), from version 1.2
+     - Reports dropped since core reset (saturates at 255)
 
-Other addresses read as 0 and ignore writes. Writes go to staging registers and change nothing in the core. An apply packet starts a transfer to the core, which copies the staging registers into the held set and increments the held settings count (modulo 256). Applies that arrive while a transfer is in progress merge into one remembered apply, which starts one further transfer when the current one ends, with the staging registers as they are then. The held settings count therefore advances by one per transfer that an apply starts, not per apply packet. The status fields in 0x10 to 0x14, and from version 1.2 the count in 0x18, come from a snapshot of the core that is refreshed continuously and can be a few microseconds old.
+Other addresses read as 0 and ignore writes. Writes go to staging registers and change nothing in the core. An apply packet starts a transfer to the core, which copies the staging registers into the held set and increments the held settings count (modulo 256). Applies that arrive while a transfer is in progress merge into one remembered apply, which starts one further transfer when the current one ends, with the staging registers as they are then. The held settings count therefore advances by one per transfer that an apply starts, not per apply packet. The status fields in 0x10 to 0x14 other than transfer busy, and the count in 0x18, come from a snapshot of the core that is refreshed continuously and is at most 0.5 us old at the ``ring_clk`` edge that samples the read's opcode byte.
 
 After reset every register, the held set and its count are 0.
 
 Dropped report count
 ~~~~~~~~~~~~~~~~~~~~
 
-From version 1.2, register 0x18 gives the number of reports that the result stream has dropped since the last core reset. Software otherwise learns of drops only from beat 0 of the next report that leaves, and while ``result_ready`` stays low no report leaves. The count goes up by one for every report that the drop counter counts (see Result stream), saturates at 255 and is cleared only by a core reset. A report leaving does not change it, unlike the drop count in beat 0, which restarts whenever a report enters the sending register, and a ring reset does not change it either. A drop in cycle *t* is counted at the edge that ends cycle *t*. The ring reads the count from the status snapshot, so a read can be a few microseconds old, as for 0x10 to 0x14.
+Register 0x18 gives the number of reports that the result stream has dropped since the last core reset. Software otherwise learns of drops only from beat 0 of the next report that leaves, and while ``result_ready`` stays low no report leaves. The count goes up by one for every report that the drop counter counts (see Result stream), saturates at 255 and is cleared only by a core reset. A report leaving does not change it, unlike the drop count in beat 0, which restarts whenever a report enters the sending register, and a ring reset does not change it either. A drop in cycle *t* is counted at the edge that ends cycle *t*. The ring reads the count from the status snapshot, so a read can lag it by the snapshot's age (see Registers).
 
 For example, if ``result_ready`` is held low from acquisition, the report of plane 0 waits in the sending register and that of plane 1 in the pending register. The reports of planes 2 and 3 then each replace the pending one, so the reports of planes 1 and 2 are dropped, and 0x18 reads 1 and then 2. When ``result_ready`` rises, the report of plane 0 leaves and then that of plane 3 with a drop count of 2 in beat 0, and 0x18 still reads 2.
 
@@ -480,16 +480,18 @@ A drop in the cycle in which a core reset is asserted is lost with the rest of t
 Settings transfer
 ~~~~~~~~~~~~~~~~~
 
-The held set crosses to the core by a four-phase handshake. The ring raises a request, and leaves the held set unchanged until the core's acknowledgement has risen and fallen again. The core copies the whole held set, with its count, into its pending register and raises the acknowledgement. At the next boundary cycle the whole pending set becomes the active set, and every stage takes its values from the active set, so a plane is accumulated, searched and reported with exactly one set. The thresholds and count of a plane stay with it through its drain.
+The held set crosses to the core by a four-phase handshake. The ring raises a request, and leaves the held set unchanged until the core's acknowledgement has risen and fallen again. The core copies the whole held set, with its count, into its pending register and raises the acknowledgement. A transfer ends at most 8 ``ring_clk`` cycles (320 ns) after the ``ring_clk`` edge that samples the check byte of the apply that starts it, while the core is out of reset, and a remembered apply starts its transfer one cycle after the current one ends. At the next boundary cycle that starts a plane the whole pending set becomes the active set, and every stage takes its values from the active set, so a plane is accumulated, searched and reported with exactly one set. The thresholds and count of a plane stay with it through its drain.
 
-Releasing either reset forces one transfer of the held set without changing its count: after a ring reset the core receives the reset values, and after a core reset the core receives the ring's held set again. The transfer completes within about 1 us. A core reset requests its forced transfer within a few ``ring_clk`` cycles of being asserted, and the transfer stays in progress until the core takes the held set after release. Applies during the rest of the core reset are therefore remembered, so two or more of them give one transfer after the forced one. A core that has not yet received a set since its reset uses the reset values (all zeros).
+Releasing either reset forces one transfer of the held set without changing its count. A core reset requests its forced transfer within a few ``ring_clk`` cycles of being asserted, and the transfer stays in progress until the core takes the held set again after release. Applies during the rest of the core reset are therefore remembered, so two or more of them give one transfer after the forced one. A core that has not yet received a set since its reset uses the reset values (all zeros).
+
+A ring reset leaves the held set unchanged while it is asserted, so a transfer in progress gives the core either the whole held set or none of it. The set and its count are cleared to 0 at the first ``ring_clk`` edge after the engine leaves the reset, the edge at which the forced transfer raises its request. A set that the core takes during the ring reset becomes active only if a plane starts before the zero set reaches the core.
 
 Restart
 ~~~~~~~
 
 A restart discards the open plane. The engine starts a new plane with sequence number 0 at the first boundary strobe (a strobe that falls on a boundary cycle) after the restart request reaches the core. Accumulation continues in the same macro from period 0, and no drain or report is made for the discarded plane, even when it had completed period 31. A drain that is running continues unchanged. The new plane takes the pending set as at any plane boundary. In acquisition the acquiring strobe clears a waiting restart request.
 
-An addressed restart (broadcast bit 0) is served like any other packet. A broadcast restart must take effect at the same strobe in all six engines, although it passes them in series. The first engine to receive it finds the aligned bit 0. Its header has already left when the opcode arrives, so the engine forwards the header unchanged and replaces bytes 1 to 4 by a broadcast read of address 0 with zero data and a matching check byte, which the other engines ignore. It holds the restart until a strobe releases it (see below), then sends the whole packet with the aligned bit set in place of idle bytes and requests the restart. While it holds the restart it drops every arriving byte, so the ring carries no other traffic until a strobe releases the restart or the engine's ring is reset. After sending the held packet the engine decodes from the next header. An engine that receives a broadcast restart with the aligned bit set forwards it at once and requests the restart. All engines therefore request within a few microseconds after one strobe and restart at the next, as long as the strobes of the six engines coincide. A broadcast restart with a bad check byte is not held: the first engine forwards it as the broadcast read above and does not act on it. A restart request that reaches the core in the cycle after a boundary strobe, or later, waits for the next boundary strobe.
+An addressed restart (broadcast bit 0) is served like any other packet. A broadcast restart must take effect at the same strobe in all six engines, although it passes them in series. The first engine to receive it finds the aligned bit 0. Its header has already left when the opcode arrives, so the engine forwards the header unchanged and replaces bytes 1 to 4 by a broadcast read of the same register address with zero data and a matching check byte, which the other engines ignore. It holds the restart until a strobe releases it (see below), then sends the whole packet with the aligned bit set in place of idle bytes and requests the restart. While it holds the restart, and while it sends it, it drops every arriving byte, so the ring carries no other traffic until the held packet has left or the engine's ring is reset. After sending the held packet the engine decodes from the next header. An engine that receives a broadcast restart with the aligned bit set forwards it at once and requests the restart. All engines therefore request within a few microseconds after one strobe and restart at the next, as long as the strobes of the six engines coincide. A broadcast restart with a bad check byte is not held: the first engine forwards it as the broadcast read above and does not act on it. A restart request that reaches the core in the cycle after a boundary strobe, or later, waits for the next boundary strobe.
 
 The strobe that releases a held restart depends on the time *d* from the ``ring_clk`` edge at which the first engine samples the check byte to the ``core_clk`` edge that samples the strobe:
 
@@ -507,9 +509,11 @@ The strobe that releases a held restart depends on the time *d* from the ``ring_
 
 The held restart is therefore released by the first strobe with *d* above 57.066 ns, or by the strobe before it if that one had *d* of at least 48.533 ns, and the engines restart at the strobe after the releasing one. For example, a check byte that arrives 50 ns before a strobe edge restarts the engines one or two periods after that strobe, and one that arrives 45 ns before it restarts them two periods after.
 
-The window comes from the clock crossing. One ``ring_clk`` cycle after the check byte the ring raises a watch request (``strobe_watch``), which reaches the core through a two-flop synchroniser. The core marks a strobe as seen (``strobe_seen``) only if the synchronised request was already high at the edge that sampled the strobe, so the synchroniser's first flop must take the request at least one ``core_clk`` cycle before that edge. With no wire delay that gives a single boundary at 48.533 ns. The request's path into the first flop may take up to one ``core_clk`` period (the crossing's maximum delay constraint), and a request that takes longer than the time left to the next edge is taken one edge later, so the boundary lies anywhere from 48.533 to 57.066 ns. A capture inside the flop's setup and hold window moves it only by that aperture. The mark returns to the ring through a second synchroniser. That only sets the time at which the packet leaves, a few ``ring_clk`` cycles after the mark, and not which strobe releases it, because the mark stays set until the ring withdraws its request.
+The window comes from the clock crossing. One ``ring_clk`` cycle after the check byte the ring raises a watch request (``strobe_watch``), which reaches the core through a two-flop synchroniser. The core marks a strobe as seen (``strobe_seen``) only if the synchronised request was already high at the edge that sampled the strobe, so the synchroniser's first flop must take the request at least one ``core_clk`` cycle before that edge. With no wire delay that gives a single boundary at 48.533 ns. The request's path into the first flop may take up to one ``core_clk`` period (the crossing's maximum delay constraint), and a request that takes longer than the time left to the next edge is taken one edge later, so the boundary lies anywhere from 48.533 to 57.066 ns. A capture inside the flop's setup and hold window moves it only by that aperture. The mark returns to the ring through a second synchroniser. That only sets the time at which the packet leaves, and not which strobe releases it, because the mark stays set until the ring withdraws its request. The held packet's header leaves at most five ``ring_clk`` cycles after the ``core_clk`` edge that samples the releasing strobe.
 
-The edges count from the ``core_clk`` edge at the strobe register and assume that the synchroniser's first flop sees the same edge. The two flops can be clocked up to the core clock's skew apart (1.07 ns at the slow corner in signoff-10), so either edge can move outward by that much on silicon.
+An addressed restart, or a broadcast restart with the aligned bit set, passes only the two-flop synchroniser of the restart request and the core's waiting flag. It takes effect at a boundary strobe whose sampling ``core_clk`` edge comes more than 25.6 ns (three ``core_clk`` cycles) after the ``ring_clk`` edge that samples its check byte, and at the next boundary strobe when that edge comes less than 17.066 ns (two cycles) after it, or before it. In between, either is correct.
+
+In both windows the edges count from the ``core_clk`` edge at the strobe register and assume that the synchroniser's first flop sees the same edge. The two flops can be clocked up to the core clock's skew apart (1.07 ns at the slow corner in signoff-10), so either edge can move outward by that much on silicon.
 
 Any strobe that the core registers releases a held restart, including one that is not on a boundary. A stray strobe shortly before a boundary strobe can then release the packet so late that the first engines request before that boundary and the last ones after it, and the engines restart one period apart. The station must therefore give no strobe off the boundary while a broadcast restart is held.
 
@@ -522,7 +526,9 @@ Each reset is asserted asynchronously and released synchronously to its own cloc
 
 **Core reset alone.** Every core register returns to its reset value: the engine is in acquisition, ``station_lock``, ``station_slip`` and ``result_valid`` go to 0 at the next ``core_clk`` edge, the lag history is cleared, any report in progress or pending is lost, and the drop counter is cleared. No sample, strobe or ``result_ready`` is accepted while the reset is asserted. The core leaves reset at the second ``core_clk`` edge after the release: when ``core_rst_n`` is first high in cycle *r*, the inputs of cycles *r* and *r* + 1 are ignored as in reset, and cycle *r* + 2 is the first whose sample, strobe and ``result_ready`` are taken. A release that misses the synchroniser's setup time at the edge that ends cycle *r* can be taken one cycle later. After release the next strobe starts plane 0, and the held set is transferred again. A strobe in cycle *r* + 2 starts a plane with the reset values, because the transfer cannot reach the core before then. The ring keeps working, and reads of core status return the reset values.
 
-**Ring reset alone.** Every ring register, the staging registers, the held set and the framing error count return to 0. ``ring_out`` goes idle at the next ``ring_clk`` edge. After release the engine ignores ring bytes until the next header, and the zero held set is transferred to the core, where it becomes active at the next boundary. The core keeps accumulating and reporting meanwhile.
+**Ring reset alone.** Every ring register, the staging registers and the framing error count return to 0, and the held set is cleared after release (see Settings transfer). ``ring_out`` goes idle at the next ``ring_clk`` edge. After release the engine forwards bytes unchanged until the next header, and the zero held set is transferred to the core, where it becomes active when the next plane starts. The core keeps accumulating and reporting meanwhile.
+
+A restart request that has not reached the core when either reset is asserted may be kept or lost.
 
 Order of simultaneous events
 ----------------------------

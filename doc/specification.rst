@@ -94,7 +94,7 @@ Clocks, resets and modes
      - 50 ns
      - 1.2 ns, 0.05 ns
 
-Every clock-domain crossing goes through ``sync_cell``: the settings request and acknowledgement, the core's request for a set after its reset, the status snapshot handshake, the restart request and the strobe indication for the broadcast restart. Held data (the settings set and the status snapshot) is sampled only while its handshake holds it still. Each reset is asserted asynchronously and released through ``reset_sync`` in its own domain; ``test_mode`` bypasses the synchronisers for scan.
+Every clock-domain crossing goes through ``sync_cell``: the settings request and acknowledgement, the core's request for a set after its reset, the status snapshot handshake, the restart request and the strobe indication for the broadcast restart. Held data (the settings set and the status snapshot) is sampled only while its handshake holds it still. The ring reset does not clear the held settings set, which is cleared at the first ``ring_clk`` edge after release. A core reset can clear the snapshot while the ring samples it, which limits status reads in the first ``ring_clk`` cycles of a core reset (*Interface and behaviour*, Dropped report count). Each reset is asserted asynchronously and released through ``reset_sync`` in its own domain; ``test_mode`` bypasses the synchronisers for scan.
 
 Clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``) stop the FFT engines, peak search and fit while no drain runs, the report registers while no beat is pending, and the core's configuration registers between updates. ``scan_enable`` opens every gate.
 
@@ -224,7 +224,7 @@ The west 1,100 um holds the station interface at mid height on the west edge, th
 Power grid
 ----------
 
-The grid uses Metal1 rails, Metal5 horizontal stripes and TopMetal1 vertical stripes, with the block's supply pins on TopMetal1. Over each macro, Metal5 stripes cross its upright Metal4 VDD!, VDDARRAY! and VSS! pins. TopMetal2 is left to the chip, and signals route on Metal1 to Metal5. The static drop must stay within 3% on each rail, with the DC current density of every segment and via within the technology LEF's limits.
+The grid uses Metal1 rails and TopMetal1 vertical stripes, with Metal5 horizontal stripes over the macros, and the block's supply pins on TopMetal1. Over each macro the Metal5 stripes cross its upright Metal4 VDD!, VDDARRAY! and VSS! pins. TopMetal2 is left to the chip, and signals route on Metal1 to Metal5. The static drop must stay within 3% on each rail, with the DC current density of every segment and via within the technology LEF's limits.
 
 We assume the chip feeds the block from horizontal TopMetal2 straps 10 um wide, one of each net in every 200 um of height, with vias at each crossing with a TopMetal1 stripe of the same net. Sign-off holds the supply at exactly those crossings. Each net's TopMetal1 stripes stand 50.4 um apart, so the current of a Metal1 rail flows at most 25.2 um to a via stack, and the drop is mostly in the rails. With the chip's feeds the drop was 0.94 mV on ``VDD`` and 0.76 mV on ``VSS``, against 0.94 and 0.70 mV with every stripe fed along its length (signoff-8 and signoff-6). The worst current density is 24% of the limit, on Metal1 at the supply pin of a clock buffer (em-1).
 

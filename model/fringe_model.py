@@ -672,6 +672,24 @@ class Drain:
     aborted: bool = False
 
 
+def drain_complete(closing, lags):
+    return closing + FRAME_CYCLES * (12 * cells_per_bank(lags) + 2) + 16 - 1
+
+
+def report_completions(control, lags):
+    """Completions as run() gives them, with the plane in place of its report.
+    Only for runs that take no beat, which need no report contents."""
+    completions = []
+    for plane in control.planes:
+        if plane.fate != "closed":
+            continue
+        complete = drain_complete(plane.end, lags)
+        limit = next_reset(control.reset_starts, plane.end)
+        if limit is None or limit > complete:
+            completions.append((complete, plane))
+    return completions
+
+
 def next_reset(reset_starts, cycle):
     for start in reset_starts:
         if start >= cycle:
@@ -726,7 +744,7 @@ def build_schedule(control, front, lags, flags, latencies,
         closing = plane.end
         limit = next_reset(control.reset_starts, closing)
         search = PeakSearch(lags)
-        complete = closing + FRAME_CYCLES * (12 * cells + 2) + 16 - 1
+        complete = drain_complete(closing, lags)
         drain = Drain(plane, closing, search, complete,
                       aborted=limit is not None and limit <= complete)
         drains.append(drain)
@@ -888,33 +906,43 @@ def make_report(drain, saturated, lags):
                   lag_minus, lag_plus, settings.valid_threshold, rate_minus, rate_plus)
 
 
-def result_stream(stimulus, completions):
+def result_stream(stimulus, completions, drop_totals=None):
+    """Beats taken, as (cycle, data, report). From version 1.2 drop_totals, if
+    given, receives (cycle, count) for every change of the count of drops
+    since core reset (register 0x18), from the first cycle that holds it."""
     by_cycle = defaultdict(list)
     for cycle, report in completions:
         by_cycle[cycle].append(report)
-    sending = None
     sending_report = None
+    sending_drops = 0
     pending = None
     drops = 0
+    total = 0
     beat_number = 0
     taken = []
     for t in range(stimulus.length):
         if stimulus.core_reset[t]:
-            sending = pending = None
+            sending_report = pending = None
             drops = 0
+            if total and drop_totals is not None:
+                drop_totals.append((t, 0))
+            total = 0
             continue
-        if sending is not None and stimulus.ready[t]:
-            taken.append((t, sending[beat_number], sending_report))
+        if sending_report is not None and stimulus.ready[t]:
+            taken.append((t, sending_report.beats(sending_drops)[beat_number], sending_report))
             beat_number += 1
             if beat_number == 4:
-                sending = None
+                sending_report = None
         for report in by_cycle.get(t, []):
             if pending is not None:
                 drops = min(255, drops + 1)
+                if total < 255 and drop_totals is not None:
+                    drop_totals.append((t + 1, total + 1))
+                total = min(255, total + 1)
             pending = report
-        if sending is None and pending is not None:
-            sending = pending.beats(drops)
+        if sending_report is None and pending is not None:
             sending_report = pending
+            sending_drops = drops
             drops = 0
             beat_number = 0
             pending = None
@@ -932,6 +960,7 @@ class Result:
     loop_latency: int
     report_latencies: list
     snapshots: dict
+    drop_totals: list = field(default_factory=list)
 
 
 def run(stimulus, lags=24, latency_override=None, lane_delay=WRITE_DELAY, drain_delay=WRITE_DELAY):
@@ -966,10 +995,11 @@ def run(stimulus, lags=24, latency_override=None, lane_delay=WRITE_DELAY, drain_
     if len(latencies) > 1:
         raise ModelError(f"loop latency is not constant: {sorted(latencies)}")
 
-    beats = result_stream(stimulus, first_reports)
+    drop_totals = []
+    beats = result_stream(stimulus, first_reports, drop_totals)
     closing = {report.plane_index: control.planes[report.plane_index].end
                for _, report in first_reports}
     last_beats = [(report, cycle) for cycle, data, report in beats if data >> 61 & 3 == 3]
     report_latencies = [cycle - closing[report.plane_index] for report, cycle in last_beats]
     return Result(control, [report for _, report in first_reports], beats, status_changes(control),
-                  latencies.pop() if latencies else 0, report_latencies, snapshots)
+                  latencies.pop() if latencies else 0, report_latencies, snapshots, drop_totals)

@@ -4,6 +4,15 @@
 // The core copies the held set into its pending set and loads the active
 // set from it at each new plane. Releasing either reset forces one transfer,
 // so both domains agree again after a reset of one of them alone.
+//
+// The ring reset does not clear the held set asynchronously: the core may be
+// taking it when that reset is asserted, and the core side of the handshake is
+// reset only by the core reset. The held set stays still through a ring reset
+// and is cleared at the first ring_clk edge after its release, the edge at
+// which the forced transfer raises its request. The ring reset lasts at least
+// two ring_clk cycles from assertion to that edge (its synchroniser), longer
+// than a capture that the request before the reset may still start in the
+// core (three core_clk cycles).
 
 module config_sync (
     input  logic        ring_clk,
@@ -46,11 +55,33 @@ module config_sync (
 
     assign start = (transfer_state == IDLE) && !acknowledge_ring && (apply || apply_waiting || force_transfer || want_ring);
 
+    // The synchronised ring reset one ring_clk cycle late. It has no reset of
+    // its own: the reset synchroniser holds ring_rst_n low for at least two
+    // edges before release, so it is 0 at the first edge after release, where
+    // held_clear is 1. During the reset held_clear is 0 and the held set keeps
+    // its value; held_clear does not change when the reset is asserted.
+    logic ring_rst_late_n;
+    logic held_clear;
+
+    always_ff @(posedge ring_clk) begin
+        ring_rst_late_n <= ring_rst_n;
+    end
+
+    assign held_clear = ring_rst_n && !ring_rst_late_n;
+
+    always_ff @(posedge ring_clk) begin
+        if (held_clear) begin
+            held_set   <= '0;
+            held_count <= '0;
+        end else if (start && (apply || apply_waiting)) begin
+            held_set   <= staging;
+            held_count <= held_count + 8'd1;
+        end
+    end
+
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             transfer_state   <= IDLE;
-            held_set         <= '0;
-            held_count       <= '0;
             apply_waiting    <= 1'b0;
             force_transfer   <= 1'b1;
             transfer_request <= 1'b0;
@@ -62,10 +93,6 @@ module config_sync (
                         transfer_request <= 1'b1;
                         force_transfer   <= 1'b0;
                         apply_waiting    <= 1'b0;
-                        if (apply || apply_waiting) begin
-                            held_set   <= staging;
-                            held_count <= held_count + 8'd1;
-                        end
                     end
                 end
                 REQUEST: begin

@@ -298,15 +298,18 @@ module fringe_engine #(
         .report_beats           (report_beats)
     );
 
+    logic [7:0] drops_since_reset;
+
     result_stream u_result_stream (
-        .clk          (core_clk),
-        .rst_n        (core_rst_sync_n),
-        .scan_enable  (scan_enable),
-        .report_done  (report_done),
-        .report_beats (report_beats),
-        .result_data  (result_data),
-        .result_valid (result_valid),
-        .result_ready (result_ready)
+        .clk               (core_clk),
+        .rst_n             (core_rst_sync_n),
+        .scan_enable       (scan_enable),
+        .report_done       (report_done),
+        .report_beats      (report_beats),
+        .result_data       (result_data),
+        .result_valid      (result_valid),
+        .result_ready      (result_ready),
+        .drops_since_reset (drops_since_reset)
     );
 
     // Register ring
@@ -315,8 +318,8 @@ module fringe_engine #(
     logic        restart;
     logic [7:0]  held_count;
     logic        transfer_busy;
-    logic [34:0] status_ring;
-    logic [34:0] status_core;
+    logic [42:0] status_ring;
+    logic [42:0] status_core;
     logic        strobe_watch;
     logic        strobe_seen_ring;
 
@@ -357,7 +360,7 @@ module fringe_engine #(
         .restart_request        (restart_request)
     );
 
-    assign status_core = {fault_count, plane_sequence, active_settings_count, restart_waiting, acquired, station_lock};
+    assign status_core = {drops_since_reset, fault_count, plane_sequence, active_settings_count, restart_waiting, acquired, station_lock};
 
     status_sync u_status_sync (
         .ring_clk         (ring_clk),

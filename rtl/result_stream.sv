@@ -12,7 +12,8 @@ module result_stream (
     input  logic [255:0] report_beats,
     output logic [63:0]  result_data,
     output logic         result_valid,
-    input  logic         result_ready
+    input  logic         result_ready,
+    output logic [7:0]   drops_since_reset
 );
 
     logic       send_slot;
@@ -121,6 +122,15 @@ module result_stream (
                 end
                 drop_count <= drops_now;
             end
+        end
+    end
+
+    // Drops since core reset, for the ring
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drops_since_reset <= '0;
+        end else if (dropping && drops_since_reset != 8'hFF) begin
+            drops_since_reset <= drops_since_reset + 8'd1;
         end
     end
 

@@ -19,7 +19,7 @@ module ring_interface #(
     input  logic [7:0]  held_count,
     input  logic        transfer_busy,
 
-    input  logic [34:0] status,
+    input  logic [42:0] status,
     output logic        strobe_watch,
     input  logic        strobe_seen
 );
@@ -69,6 +69,7 @@ module ring_interface #(
                 5'h15:   read_data = held_count;
                 5'h16:   read_data = 8'(LAGS);
                 5'h17:   read_data = framing_errors;
+                5'h18:   read_data = status[42:35];
                 default: read_data = 8'd0;
             endcase
         end

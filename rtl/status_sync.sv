@@ -7,13 +7,13 @@
 module status_sync (
     input  logic        ring_clk,
     input  logic        ring_rst_n,
-    output logic [34:0] status_ring,
+    output logic [42:0] status_ring,
     input  logic        strobe_watch,
     output logic        strobe_seen_ring,
 
     input  logic        core_clk,
     input  logic        core_rst_n,
-    input  logic [34:0] status_core,
+    input  logic [42:0] status_core,
     input  logic        strobe
 );
 
@@ -21,7 +21,7 @@ module status_sync (
     logic        snapshot_acknowledge_ring;
     logic        snapshot_request_core;
     logic        snapshot_acknowledge;
-    logic [34:0] snapshot;
+    logic [42:0] snapshot;
     logic        core_running_ring;
 
     // Core reset seen by the ring

@@ -40,11 +40,10 @@ miss() {
     fi
 }
 
-# Sign-off of the sources and bench; open items stand in signoff/pending
+# The bench copy with its patches and regenerated cases, then sign-off of the
+# sources and bench; open items stand in signoff/pending
+step bench_source make bench-source
 step signoff_function signoff run signoff/fringe_engine.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
-
-# Version 1.2 copy: the patches of eco/ applied, the cases regenerated and the bench run
-step eco_bench make eco-bench
 
 # Model and memory list
 step pytest python3 -m pytest -q tests

@@ -1,7 +1,6 @@
 #!/bin/bash
 # The level from a clean checkout to GDS, the sign-off command on it, and the
-# project's own checks of what the command does not judge; then version 1.2's
-# ECO on that layout, its sign-off and the same own checks on it. Each step runs even
+# project's own checks of what the command does not judge. Each step runs even
 # when an earlier check fails, so the whole picture is printed.
 set -u
 cd "$(dirname "$0")/.."
@@ -32,6 +31,9 @@ if ! make finish; then
 fi
 flow_done=$(date +%s)
 
+# The bench copy that sign-off's function groups run
+run bench-source make bench-source
+
 # The sign-off command over every group, both modes and all corners. Its DRC
 # takes most of two hours, so the own checks that need none of its results
 # run beside it.
@@ -61,40 +63,7 @@ for check in $(make -s list-own-checks-signoff); do
     run "$check" make "$check"
 done
 
-# Version 1.2: the functional ECO on version 1.1's routed database, its own
-# sign-off configuration, and the same own checks pointed at its results
-eco_start=$(date +%s)
-if make eco-finish; then
-    eco_results=build/eco/flow/results/ihp-sg13g2/fringe_engine/layout
-    run frozen-record python3 eco/frozen.py --check $eco_results/eco_record.toml $eco_results/eco_antenna.toml \
-        signoff/fringe_engine_eco.toml
-    signoff run signoff/fringe_engine_eco.toml -j "$threads" --out build/signoff/fringe_engine_eco \
-        >build/logs/signoff_eco.log 2>&1 &
-    command=$!
-    eval "eco_values=($(make -s list-eco-values))"
-    for check in $(make -s list-own-checks-layout); do
-        run "eco-$check" make "$check" "${eco_values[@]}"
-    done
-    echo "== signoff-eco: waiting for the sign-off command (log build/logs/signoff_eco.log)"
-    steps=$((steps + 1))
-    if wait $command; then
-        echo "PASS signoff-eco"
-    else
-        echo "FAIL signoff-eco"
-        failed=$((failed + 1))
-    fi
-    tail -3 build/logs/signoff_eco.log
-    for check in $(make -s list-own-checks-signoff); do
-        run "eco-$check" make "$check" "${eco_values[@]}"
-    done
-else
-    echo "FAIL eco: the ECO did not reach GDS"
-    steps=$((steps + 1))
-    failed=$((failed + 1))
-fi
-
 end=$(date +%s)
-echo "signoff.sh: flow $(( (flow_done - start) / 60 )) min, version 1.1 checks $(( (eco_start - flow_done) / 60 )) min,\
- ECO and its checks $(( (end - eco_start) / 60 )) min"
+echo "signoff.sh: flow $(( (flow_done - start) / 60 )) min, checks $(( (end - flow_done) / 60 )) min"
 echo "signoff.sh: $failed of $steps steps failed"
 [ "$failed" -eq 0 ]

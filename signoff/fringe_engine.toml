@@ -15,6 +15,13 @@ synth = "$results/1_2_yosys.v"
 odb = "$results/$stage.odb"
 gds = "$results/6_final.gds"
 
+# Saturation at 255 needs 258 reports, about 4.2 million cycles, so it runs
+# as its own bench and stays out of the runs that gatesim repeats on netlists
+[[extra_bench]]
+top = "fringe_engine_tb"
+files = ["build/bench/tb/rm_ihpsg13g2_2p_512x32_model.sv", "build/bench/tb/fringe_engine_tb.sv"]
+plusargs = ["+test=drop_saturation"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fringe_engine_func.sdc"]
@@ -75,7 +82,7 @@ reason = "four-phase handshake levels and the strobe watch toggle, each into a t
 scheme = "qualified"
 from = ["u_config_sync.held_set", "u_config_sync.held_count"]
 to = ["u_config_sync.pending_set"]
-reason = "the settings word is held in the ring domain from request to acknowledge and taken by a clock gate enabled from the synchronised request"
+reason = "the settings word is held in the ring domain from request to acknowledge, which a ring reset does not clear asynchronously, and taken by a clock gate enabled from the synchronised request"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,9 +1,8 @@
 #!/bin/sh
-# Count of dropped reports (register 0x18) in the patched model of build/eco/source
+# Count of dropped reports (register 0x18) in the model
 set -e
 cd "$(dirname "$0")/.."
-model=build/eco/source/model
-[ -f $model/fringe_model.py ] || { echo "no patched model in $model: run make eco-source"; exit 1; }
+model=model
 
 python3 - "$model" <<'PYTHON'
 import sys
