@@ -3,7 +3,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/fringe_engine.toml
 PYTHON ?= python3
 
-.PHONY: bench-source power-estimate all test ci cases model-test bench ring6 mutants early signoff clean list-own-checks-layout list-own-checks-signoff scan-shift-final reset-xcheck chip-feeds check-em stage-hashes exceptions scan-enable-timing power-breakdown
+.PHONY: bench-source reset-crossings power-estimate all test ci cases model-test bench ring6 mutants early signoff clean list-own-checks-layout list-own-checks-signoff scan-shift-final reset-xcheck chip-feeds check-em stage-hashes exceptions scan-enable-timing power-breakdown
 
 all: test
 
@@ -40,7 +40,7 @@ signoff:
 
 # The project's own checks that scripts/signoff.sh runs: the first list beside
 # the sign-off command, the second on its results.
-OWN_CHECKS_LAYOUT := scan-shift-final reset-xcheck check-floorplan check-bank-registers
+OWN_CHECKS_LAYOUT := scan-shift-final reset-xcheck reset-crossings check-floorplan check-bank-registers
 OWN_CHECKS_SIGNOFF := clock-report check-em scan-enable-timing
 
 list-own-checks-layout:
@@ -54,6 +54,13 @@ SCAN_SHIFT_BUILD ?= build/scan_shift
 scan-shift-final:
 	$(PYTHON) scripts/scan_shift.py --netlist $(FLOW_RESULTS)/6_final.v --chains $(FLOW_RESULTS)/3_scan_chains.txt \
 	  --build $(SCAN_SHIFT_BUILD)
+
+# Reset-domain crossings of the RTL: data that one reset clears while the
+# other domain may sample it
+RESET_CROSSINGS_BUILD ?= build/reset_crossings
+
+reset-crossings:
+	$(PYTHON) scripts/reset_crossings.py --build $(RESET_CROSSINGS_BUILD)
 
 RESET_XCHECK_DESIGN ?= design.json
 RESET_XCHECK_BUILD ?= build/reset_xcheck

@@ -1,7 +1,7 @@
 Scan and reset test scripts
 ===========================
 
-Two of our own scripts cover checks that the sign-off command does not make. One simulates shifting through every scan chain of a stitched netlist, and the other is a four-state simulation of the RTL after reset. Each prints one line per chain or output, ends with a PASS or FAIL line and exits non-zero on a failure. A tool that is missing, an input that can't be read, a compile error or a simulation that doesn't finish is a failure too.
+Our own scripts cover checks that the sign-off command does not make. One simulates shifting through every scan chain of a stitched netlist, one is a four-state simulation of the RTL after reset, and one lists the RTL's crossings between the two reset domains. Each prints one line per chain or output, ends with a PASS or FAIL line and exits non-zero on a failure. A tool that is missing, an input that can't be read, a compile error or a simulation that doesn't finish is a failure too.
 
 Scan shift simulation
 ---------------------
@@ -180,6 +180,31 @@ The simulation does not check:
 - each reset alone or in mid-traffic (the testbench's ``resets`` case covers those, in two states),
 - unknowns that the RTL hides, because an ``if`` on X takes the ``else`` branch,
 - the netlist, since only the RTL is simulated.
+
+Reset-domain crossings
+----------------------
+
+Sign-off's crossing check judges crossings between the two clocks, not between the two resets. ``scripts/reset_crossings.py`` lists the places where one reset clears a register asynchronously while a register that this reset does not reach may sample it. It synthesises the RTL with yosys to word-level flops, traces each flop's clock to ``core_clk`` or ``ring_clk`` through the clock gates and its asynchronous reset to ``core_rst_n`` or ``ring_rst_n`` through ``reset_sync``, with ``test_mode`` and ``scan_enable`` at 0. A flop without an asynchronous reset belongs to the reset of its clock's domain. For every flop it then follows the combinational fan-in of its data and enable back to the source flops, and lists each pair whose source is cleared by a reset that is not the destination's own. A destination that is the first stage of a ``sync_cell`` or ``reset_sync`` is a synchroniser. Every other pair is a data crossing and fails the check unless ``scripts/reset_crossings_allowed.toml`` names it with a reason. An allow entry that matches nothing fails too, as do a yosys error, an unknown cell and a flop whose clock or reset can't be traced.
+
+On the current RTL (``make reset-crossings``) the check traces 8,024 flop bits, finds 9 crossings into synchronisers and two data crossings from three sources, all allowed. The ring's copy of the status (``u_status_sync.status_ring``, 43 bits) takes the core's snapshot, which the core reset clears, and it is cleared itself under ``core_running_ring``, which the core reset lowers asynchronously. Both give the stated limit of status reads in the first ``ring_clk`` cycles of a core reset (*Interface and behaviour*, Dropped report count). ``u_status_sync.snapshot_request`` also depends on ``core_running_ring``. It can go metastable for one edge when the core reset is asserted, but its only reader in the core is held in reset by the same reset, and the ring leaves the request unchanged while ``core_running_ring`` is low, so either settled value is a legal start of the handshake after release.
+
+``tests/test_reset_crossings.sh`` runs the check on the RTL (pass), on a copy in which ``tests/cases/reset_crossings/held_set_async_clear.patch`` restores the ring reset's asynchronous clear of the held settings set (fail), with a stale allow entry (fail) and without yosys (fail). On that copy the listing shows the crossing that the held set's synchronous clear removed::
+
+   data  u_config_sync.pending_set  104  core_rst_n  ring_rst_n  u_config_sync.held_count (8), u_config_sync.held_set (96)  NO
+
+The fan-in is structural, so a path that handshake logic blocks still counts. The check judges the assertion of a reset only, not its release, and does not analyse ``test_mode`` at 1. SRAM inputs and the clock gates' latches are not checked as destinations, because each gate's enable is counted as an input of the flops behind it.
+
+Settings transfer against a ring reset
+--------------------------------------
+
+``tests/bench/settings_reset_tb.sv`` is an extra bench of its own that places a ring reset against the core's capture of a settings transfer. After both resets it applies an old set (count 1) and then a new set (count 2, both steps, both thresholds). In each of 48 runs it asserts ``ring_rst_n`` 2 ns before a different ``core_clk`` edge, from three edges before the apply's check byte to 44 after it, holds it for six ``ring_clk`` edges and gives the acquiring strobe inside the reset, so that the plane it starts is the only one that can take the set in flight. That plane must take the old or the new set whole, never the zero set (which only the release gives) and never a mix. Once one run has let the new set through, every later run must, and the new set is required from 320 ns after the check byte (the transfer bound of *Interface and behaviour*, Settings transfer). After the release a restart must start a plane with the zero set. A directed run then takes two planes to their reports and compares the settings count, both thresholds and the peak that the steps move (rate 29, magnitude 1,310, against rate 32 and 1,024 with the zero set). The bench sees the sets through register 0x14 and the reports only, so sign-off runs it as an extra bench in its coverage and mutant checks.
+
+``tests/test_settings_reset.sh`` builds it twice more with ``+define+PROBE_CONFIG_SYNC``, which lets it find the capture edge from ``u_config_sync.take`` and compare ``active_set`` whole at every plane start, and runs both builds on the RTL and on a copy with ``tests/cases/reset_crossings/held_set_async_clear.patch``, which restores the asynchronous clear of the held set. On the RTL both pass. On the copy both fail, because the plane inside the reset takes the zero set when the reset comes in the capture cycle or the one before it::
+
+   probes, held set cleared by the ring reset: SUMMARY FAIL: 49 runs with a ring reset; the plane inside it took old 4, new 42, zero 3, other 0; new required 44, taken 42; ...
+   probes, rtl/: SUMMARY PASS: 49 runs with a ring reset; the plane inside it took old 4, new 45, zero 0, other 0; new required 44, taken 44; ...
+
+Two-state simulation clears every bit at once, so the failure shows as the zero set, not as the torn set that silicon could take. The reset-domain crossing listing above shows the cause itself.
 
 Mutant survivors
 ----------------

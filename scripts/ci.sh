@@ -50,6 +50,8 @@ step pytest python3 -m pytest -q tests
 step test_withdrawn sh tests/test_withdrawn.sh
 step test_bank_registers sh tests/test_bank_registers.sh
 step reset_xcheck sh tests/test_reset_xcheck.sh
+step reset_crossings sh tests/test_reset_crossings.sh
+step settings_reset bash tests/test_settings_reset.sh
 
 # Six engines on one ring
 step ring6 bash tests/test_ring6.sh

@@ -22,6 +22,13 @@ top = "fringe_engine_tb"
 files = ["build/bench/tb/rm_ihpsg13g2_2p_512x32_model.sv", "build/bench/tb/fringe_engine_tb.sv"]
 plusargs = ["+test=drop_saturation"]
 
+# A ring reset against the core's capture of a settings transfer, seen at the
+# ports (tests/test_settings_reset.sh also runs it with internal probes)
+[[extra_bench]]
+top = "settings_reset_tb"
+files = ["build/bench/tb/rm_ihpsg13g2_2p_512x32_model.sv", "tests/bench/settings_reset_tb.sv"]
+plusargs = ["+test=settings_reset"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fringe_engine_func.sdc"]
