@@ -3,7 +3,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/fringe_engine.toml
 PYTHON ?= python3
 
-.PHONY: bench-source reset-crossings power-estimate all test ci cases model-test bench ring6 mutants early signoff clean list-own-checks-layout list-own-checks-signoff scan-shift-final reset-xcheck chip-feeds check-em stage-hashes exceptions scan-enable-timing power-breakdown
+.PHONY: bench-source reset-crossings scan-enable-timing-test power-estimate all test ci cases model-test bench ring6 mutants early signoff clean list-own-checks-layout list-own-checks-signoff scan-shift-final reset-xcheck chip-feeds check-em stage-hashes exceptions scan-enable-timing power-breakdown
 
 all: test
 
@@ -117,6 +117,11 @@ scan-enable-timing:
 	    >$(SCAN_ENABLE_REPORTS)/$$corner.log 2>&1 || ok=1; \
 	  cat $(SCAN_ENABLE_REPORTS)/$$corner.txt 2>/dev/null || { tail -3 $(SCAN_ENABLE_REPORTS)/$$corner.log; ok=1; }; \
 	done; exit $$ok
+
+# The same check on a constraints copy without scan_enable's ring_clk budget,
+# which must fail
+scan-enable-timing-test:
+	sh tests/test_scan_enable_timing.sh
 
 # Power by cell class, unit and clock gating, on sign-off's power check
 POWER_ODB ?= $(FLOW_RESULTS)/6_final.odb

@@ -209,7 +209,7 @@ Two-state simulation clears every bit at once, so the failure shows as the zero 
 Mutant survivors
 ----------------
 
-The sign-off's mutant check left six survivors on the frozen RTL. Two of them change what is seen at the ports, and the testbench now catches them with two cases of its own:
+Two mutants of an earlier draw changed what is seen at the ports and survived the model's cases, so the testbench catches them with two cases of its own:
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +226,7 @@ The sign-off's mutant check left six survivors on the frozen RTL. Two of them ch
 
 The sign-off allows twelve runs, so both cases are chained behind related ones (``+test=resets,reset_release`` and ``+test=lag_products,product_signs``). The testbench runs the cases of a list one after the other, with both resets asserted for 64 cycles between them, as at the start of a run.
 
-The other four change nothing at the ports under any input that the specification allows, that is with ``scan_enable`` and ``test_mode`` at 0. The check could not prove them within its time limit, so they remain listed as survivors.
+The mutant draw depends on the RTL. On the current RTL five mutants survive, two of the 30 drawn over all modules and three of the 20 in control logic. None changes anything at the ports under an input that the specification allows, that is with ``scan_enable`` and ``test_mode`` at 0. The check could not prove them within its time limit, so they remain listed as survivors.
 
 .. list-table::
    :header-rows: 1
@@ -235,6 +235,8 @@ The other four change nothing at the ports under any input that the specificatio
      - Why the ports cannot see it
    * - ``u_peak_search.u_drain_gate`` enable stuck at 1
      - The gate opens at a normal plane close and shuts after ``report_done``, so every drain, including the edge that hands the report to the result stream, runs on an open clock in the design and in the mutant. Outside a drain the search, neighbour and fit commands are 0, so the extra edges shift zeros through the delay lines and recompute the tree over the bank maxima, the neighbour targets and the threshold flags from registers that no longer change. Every register that a drain reads is written earlier in the same drain: the bank maxima by the search word at address 0, the neighbour magnitudes in the neighbour frame and both fits by their start. The gate only saves power.
+   * - ``u_peak_search.u_rate_fit``: bit 0 of the idle value of ``steps`` stuck at 1
+     - ``steps`` then rests at 1 instead of 0 between fits. It is read only as the divider's count while ``busy`` is 1 and by the ``steps == 8`` test when idle. ``start`` sets it to 0 before every division, the count reaches 8 only from 7 while busy, and an idle value of 1 never equals 8, so ``offset``, ``quotient`` and ``busy`` follow the same values as in the design.
    * - ``u_bank[2].u_bank.bottom_1`` without reset
      - It loads ``bottom_0``, which the reset holds at 0. The reset synchroniser keeps the core in reset for two ``core_clk`` edges after any release, so ``bottom_1`` is 0 before ``bottom_2`` leaves reset. With ``test_mode`` at 1 a reset pulse between two edges would leave it set, but that is not functional use.
    * - ``u_status_sync.u_snapshot_acknowledge_sync.stage2`` without reset
@@ -242,7 +244,7 @@ The other four change nothing at the ports under any input that the specificatio
    * - ``u_peak_search.u_lag_fit``: ``steps == 8`` stuck at 1 in the logic of ``offset``
      - The offset then takes the signed quotient in every idle cycle instead of only after the eighth divider step. It already holds that value in every idle cycle: reset and ``start`` clear the quotient and the offset together, the eighth step writes exactly that value, and the quotient and its sign change only on ``start`` or while the divider is busy, when this branch is not reached.
 
-In the mutant group of the sign-off (``signoff run signoff/fringe_engine.toml --only lock,design,bench,coverage,mutants``) the two cases raise the catch from 27 to 29 of 30 over all modules. Control logic stays at 17 of 20, because its three survivors are among the four above.
+In the mutant group of the sign-off (``signoff run signoff/fringe_engine.toml --only lock,design,bench,coverage,mutants``, run function-1) the catch is 28 of 30 over all modules (survivors: the drain gate and the rate fit's idle count) and 17 of 20 in control logic (``bottom_1``, the acknowledge synchroniser and the lag fit's offset), against the requirements' 26 of 30 and 14 of 20.
 
 Scan enable timing
 ------------------
