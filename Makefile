@@ -10,7 +10,7 @@ all: test
 # Reference model and its cases
 cases: bench-source
 
-model-test:
+model-test: bench-source
 	$(PYTHON) -m pytest -q tests
 
 # RTL testbench under sign-off
