@@ -13,5 +13,6 @@ source [file join $constraints clocks.sdc]
 set_case_analysis 0 [get_ports test_mode]
 
 source [file join $constraints ports.sdc]
+source [file join $constraints scan_controls.sdc]
 source [file join $constraints resets.sdc]
 source [file join $constraints crossings.sdc]

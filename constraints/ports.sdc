@@ -39,15 +39,10 @@ set_input_delay {*}$ring_outside -max $ring_scan_budget [get_ports scan_ring_in]
 set_input_delay {*}$ring_outside -min 0.0 [get_ports scan_ring_in]
 
 # scan_enable and test_mode come from the tester and are sampled by both
-# domains: each has its budget on ring_clk as well, and only the paths into
-# registers of the clock that its delay names are timed. The paths that would
-# start on one clock's delay and end on the other's registers are not
-# crossings between the two clocks, so they are cut here and left to neither
-# the crossing bound nor the crossing hold waiver.
+# domains, so each has its budget on ring_clk as well. Where a mode leaves them
+# free, scan_controls.sdc keeps every register to its own clock's budget.
 set both_domain_inputs [get_ports {scan_enable test_mode}]
 set_input_delay {*}$ring_outside -max $ring_scan_budget -add_delay $both_domain_inputs
 set_input_delay {*}$ring_outside -min 0.0 -add_delay $both_domain_inputs
-set_false_path -from [get_clocks core_clk] -through $both_domain_inputs -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through $both_domain_inputs -to [get_clocks core_clk]
 set_output_delay {*}$ring_outside -max $ring_scan_budget [get_ports scan_ring_out]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports scan_ring_out]

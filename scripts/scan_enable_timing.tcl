@@ -71,6 +71,7 @@ set ring_period $core_period
 source [file join $constraints clocks.sdc]
 set_case_analysis 1 [get_ports test_mode]
 source [file join $constraints ports.sdc]
+source [file join $constraints scan_controls.sdc]
 source [file join $constraints resets.sdc]
 source [file join $constraints crossings.sdc]
 set_propagated_clock [all_clocks]
