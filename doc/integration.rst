@@ -173,9 +173,14 @@ Each budget below is the share of the period that the block leaves outside, for 
      - 16 ns
      - 22.8 ns
    * - Core scan
-     - ``scan_in``, ``scan_out``, ``scan_enable``, ``test_mode``
+     - ``scan_in``, ``scan_out``
      - ``core_clk``
      - 40% of the period: 3.41 ns in function, 20 ns in shift
+     - the rest
+   * - Scan controls
+     - ``scan_enable``, ``test_mode``
+     - ``core_clk`` and ``ring_clk``
+     - 40% of each clock's period
      - the rest
    * - Ring scan
      - ``scan_ring_in``, ``scan_ring_out``
@@ -198,7 +203,9 @@ A broadcast packet is acted on by every engine, and a broadcast restart must sta
 
 The first engine learns of strobes through a clock crossing, so the strobe that releases a held restart is not always the first one after the check byte. A check byte that reaches the first engine between 48.533 ns and 57.066 ns before the ``core_clk`` edge that samples a strobe can be released by that strobe or by the next one (*Interface and behaviour*, Restart). In the second case all six engines still restart together, but one period (4.37 us) later. The ring controller cannot see the strobe phase, so its software must accept a broadcast restart that takes effect one strobe late, and must not infer the restart strobe from the time at which it sent the packet. The window counts from the clock edges at the block's registers. At the clock pins both edges lie closer to the strobe edge by the difference of the mean insertion delays, 1.79 ns at the slow corner and 0.74 ns at the fast one (signoff-10). The synchroniser's first flop and the strobe register can also be clocked up to the core skew apart (1.07 ns at the slow corner), so each edge can move outward by that much. The ring controller must send broadcast restarts with the aligned bit 0, and the station must give no strobe off the boundary while a broadcast restart is held, since either can restart the six engines one period apart.
 
-Version 1.2 adds one read-only ring register, 0x18: the number of reports dropped since the last core reset, saturating at 255 (*Interface and behaviour*, Registers and Dropped report count). It comes from the status snapshot like 0x10 to 0x14, so a read can lag the count by the snapshot's age (*Interface and behaviour*, Registers), and only a core reset clears it. Software that polls it while ``result_ready`` is held low learns of drops that no report carries, since beat 0's drop count leaves only with the next report. Before version 1.2 a read of 0x18 returned 0, as every unused address does. Nothing else moved at the ports: version 1.2 is an ECO on version 1.1's routed database, which keeps the pins, their order, the outline and every cell of version 1.1 in place (sign-off's ``frozen`` check, signoff-16). Its hand-off views are built from the edited layout (views-7).
+Register 0x18 gives the number of reports dropped since the last core reset, saturating at 255 (*Interface and behaviour*, Registers and Dropped report count). It comes from the status snapshot like 0x10 to 0x14, so a read can lag the count by the snapshot's age (*Interface and behaviour*, Registers), and only a core reset clears it. Software that polls it while ``result_ready`` is held low learns of drops that no report carries, since beat 0's drop count leaves only with the next report. Before version 1.2 a read of 0x18 returned 0, as every unused address does.
+
+Version 1.2.1 is a new layout of the whole block (release-5). Its pins, their order and the outline are those of version 1.2, but every cell was placed again, so a chip timed with version 1.2's views must take version 1.2.1's (views-8). A ring reset no longer clears the held settings set, so software that resets the ring during a transfer gets either the set it applied or the zero set in the core, never a mix (*Interface and behaviour*, Settings transfer).
 
 Scan
 ----
@@ -215,18 +222,18 @@ Every flop is a mux-D scan flop, and every scan pin has a buffer of its own at t
      - Run
    * - ``scan_in[i]`` to ``scan_out[i]``, i = 0 to 7
      - ``core_clk``
-     - 915 or 916 (7,326 in all)
-     - 45.8 us
-     - signoff-8
+     - 917 or 918 (7,342 in all)
+     - 45.9 us
+     - release-5
    * - ``scan_ring_in`` to ``scan_ring_out``
      - ``ring_clk``
-     - 337
-     - 16.9 us
-     - signoff-8
+     - 346
+     - 17.3 us
+     - release-5
 
-Version 1.2 adds 24 scan flops by its ECO (eco-1): chain ``scan_in[3]`` to ``scan_out[3]`` and chain ``scan_in[5]`` to ``scan_out[5]`` hold 924 flops each (46.2 us a load at 20 MHz), the other six core chains keep 915 or 916 (7,342 in all), and the ring chain holds 345 (17.3 us). The chain list ``3_scan_chains.txt`` of the ECO's results gives the order, which the own check ``scan-shift-final`` shifts through on the edited netlist.
+The chain list ``3_scan_chains.txt`` of the flow's results gives the order of each chain, which the own check ``scan-shift-final`` shifts through on the final netlist.
 
-The chip's test access drives ``scan_enable`` and ``test_mode`` to all six engines and shifts both clocks at 20 MHz (50 ns). ``scan_enable`` serves both domains and opens every clock gate. ``test_mode`` is static for the whole test and bypasses the reset synchronisers, so ``core_rst_n`` and ``ring_rst_n`` reach the flops directly and must be held high while shifting. The chip can bring out all 54 chains or join chains of the same domain across engines. A joined chain needs a lockup latch where it passes from one engine to another whose clock is not balanced with it, and wherever it passes between ``ring_clk`` and ``core_clk``.
+The chip's test access drives ``scan_enable`` and ``test_mode`` to all six engines and shifts both clocks at 20 MHz (50 ns). ``scan_enable`` serves both domains and opens every clock gate, so it must meet its budget against each clock, and its hold at the ``ring_clk`` flops is timed against ``ring_clk``, not waived as a crossing. ``test_mode`` is static for the whole test and bypasses the reset synchronisers, so ``core_rst_n`` and ``ring_rst_n`` reach the flops directly and must be held high while shifting. The chip can bring out all 54 chains or join chains of the same domain across engines. A joined chain needs a lockup latch where it passes from one engine to another whose clock is not balanced with it, and wherever it passes between ``ring_clk`` and ``core_clk``.
 
 Resets and modes
 ----------------
