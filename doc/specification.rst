@@ -101,9 +101,9 @@ Clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``) stop the FFT engines, pea
 Timing exceptions
 -----------------
 
-Apart from clocks and port budgets, the constraints hold three kinds of exception: case values on ``scan_enable`` and ``test_mode`` that set the mode, a bound and a hold waiver on the two reset pins, and a bound and a hold waiver in each direction between ``core_clk`` and ``ring_clk``. There is no multicycle path, clock group or disabled arc, so every other path is timed at its clock's period. The sign-off modes are ``func`` and ``shift``. The flow's own constraints (``flow`` below) are those of ``func`` with ``scan_enable`` left free.
+Apart from clocks and port budgets, the constraints hold three kinds of exception: case values on ``scan_enable`` and ``test_mode`` that set the mode, a bound and a hold waiver on the two reset pins, and a bound and a hold waiver in each direction between ``core_clk`` and ``ring_clk``. Where ``scan_enable`` and ``test_mode`` are left free, two false paths also cut their paths from one clock's input delay to the other clock's registers. There is no multicycle path, clock group or disabled arc, so every other path is timed at its clock's period. The sign-off modes are ``func`` and ``shift``. The flow's own constraints (``flow`` below) are those of ``func`` with ``scan_enable`` left free and the two cuts added.
 
-The endpoints were counted by ``scripts/count_exceptions.tcl`` on the final database of run release-2 (``make exceptions``), with the slow-corner Liberty of the cells and macros. For each exception the script gives the timer the exception's own ``-from``, ``-through`` and ``-to`` objects and counts the distinct ends of the paths they select. A false path is lifted while its paths are counted, and so is a case value, whose count is every endpoint reached from its port. Where two exceptions select the same path, both count it. The script fails when a pattern in the constraints matches nothing or an exception covers no endpoint.
+The endpoints were counted by ``scripts/count_exceptions.tcl`` on the final database of run release-5 (``make exceptions``), with the slow-corner Liberty of the cells and macros. For each exception the script gives the timer the exception's own ``-from``, ``-through`` and ``-to`` objects and counts the distinct ends of the paths they select. A false path is lifted while its paths are counted, and so is a case value, whose count is every endpoint reached from its port. Where two exceptions select the same path, both count it. The script fails when a pattern in the constraints matches nothing or an exception covers no endpoint.
 
 .. list-table::
    :header-rows: 1
@@ -112,16 +112,16 @@ The endpoints were counted by ``scripts/count_exceptions.tcl`` on the final data
      - Timing endpoints
      - With a timed path
    * - ``func``
-     - 31,720
-     - 23,439
+     - 24,120
+     - 23,409
    * - ``shift``
-     - 31,720
-     - 23,437
+     - 24,120
+     - 23,412
    * - ``flow``
-     - 39,412
-     - 31,115
+     - 31,848
+     - 31,110
 
-The endpoints without a timed path are open outputs and the inputs of cells that drive nothing: ``Q_N`` of 7,610 flops, ``B_DOUT`` of the macros' write ports (256), the 341 dummy loads that the tree builder hangs on clock nets to balance them (``clkload*``, inverters with an open output) and 74 input pins named ``A`` (the diodes of antenna repair among them; the cells were not listed one by one). The placed database of run rebuild-1 gave the same counts of timed endpoints and of endpoints under each exception. In ``shift`` the two synchroniser outputs (``u_core_reset.stage2``, ``u_ring_reset.stage2``) also end untimed at the bypass gates, which ``test_mode`` = 1 switches to the pins. The ``SCE`` pins of the 7,663 scan flops and 13 clock gates are endpoints only in ``flow``, because the other modes hold ``scan_enable`` constant.
+The endpoints without a timed path are open outputs and the inputs of cells that drive nothing: ``B_DOUT`` of the macros' write ports (256), ``Y`` of the 357 dummy loads that the tree builder hangs on clock nets to balance them (``clkload*``, inverters with an open output) and ``A`` of the antenna diodes, of which the layout holds 125. The reports give these pins by name pattern only, and a query of the same database matched them to the cells. Every diode ends untimed in ``flow``. The other modes hold ``scan_enable`` constant, so neither the ``SCE`` pins nor the 27 diodes on its nets are endpoints there, which leaves 98 untimed diodes in ``func``. In ``shift`` the core reset bound ends at the diodes on the core reset tree, which leaves 93, and the two synchroniser outputs (``u_core_reset.stage2``, ``u_ring_reset.stage2``) also end untimed at the bypass gates, which ``test_mode`` = 1 switches to the pins.
 
 .. list-table::
    :header-rows: 1
@@ -136,49 +136,49 @@ The endpoints without a timed path are open outputs and the inputs of cells that
    * - Scan enable off
      - ``func``
      - ``fringe_engine_func.sdc`` line 10: ``set_case_analysis 0 [get_ports scan_enable]``
-     - 7,676 ``*/SCE``, every scan flop and clock gate: ``u_product_array.*`` 3,296, ``u_bank[*].*`` 2,044, ``u_peak_search.*`` 486, ``u_result_stream.*`` 458 and 1,392 in ten other units
+     - 7,701 ``*/SCE``, every scan flop and clock gate: ``u_product_array.*`` 3,296, ``u_bank[*].*`` 2,044, ``u_peak_search.*`` 486, ``u_result_stream.*`` 466 and 1,409 in ten other units
      - Scan enable is low in functional operation.
-     - Not in sign-off, since both sign-off modes hold ``scan_enable`` constant. The own check ``make scan-enable-timing`` times its paths to ``SCE`` and the clock gates at the 50 ns shift clock on sign-off's parasitics, at the slow and fast corners, and ``make signoff`` runs it. The flow's constraints also time them at 8.533 ns during implementation. The shift paths into ``SCD`` stay timed here.
+     - Not in sign-off, since both sign-off modes hold ``scan_enable`` constant. The own check ``make scan-enable-timing`` times its paths to every ``SCE`` pin against the pin's own clock at the 50 ns shift clock on sign-off's parasitics, at the slow and fast corners, and ``make signoff`` runs it. The flow's constraints also time them at the functional periods during implementation. The shift paths into ``SCD`` stay timed here.
    * - Scan enable on
      - ``shift``
      - ``fringe_engine_shift.sdc`` line 10: ``set_case_analysis 1 [get_ports scan_enable]``
-     - The same 7,676 ``*/SCE``
+     - The same 7,701 ``*/SCE``
      - Shift holds scan enable high for the whole test.
      - As for scan enable off. The functional ``D`` paths stay timed here.
    * - Reset bypass off
      - ``func``, ``flow``
      - ``fringe_engine_func.sdc`` line 11 and ``fringe_engine_flow.sdc`` line 13: ``set_case_analysis 0 [get_ports test_mode]``
-     - 7,659: ``*/RESET_B`` of 7,584 flops, and 75 ``D`` pins that take a synchronised reset as data (``u_result_stream.*`` 65, ``u_ring.*`` 8, ``u_station.*`` 2)
+     - 7,684: ``*/RESET_B`` of 7,504 flops, and 180 ``D`` pins that take a synchronised reset as data (``u_config_sync.*`` 105, ``u_result_stream.*`` 65, ``u_ring.*`` 8, ``u_station.*`` 2)
      - The resets come from their synchronisers in functional operation.
-     - ``test_mode`` is static for a whole test (Integration notes, Scan), so its own paths need no timing. The bypass from the reset pins is timed in ``shift``.
+     - ``test_mode`` is static for a whole test (Integration notes, Scan). The own check ``make scan-enable-timing`` times its paths into these pins at the shift clock, and the bypass from the reset pins is timed in ``shift``.
    * - Reset bypass on
      - ``shift``
      - ``fringe_engine_shift.sdc`` line 11: ``set_case_analysis 1 [get_ports test_mode]``
-     - The same 7,659
+     - The same 7,684
      - Scan test drives the resets straight from the pins.
      - Static port, as above. The synchronised resets are timed in ``func``.
    * - Core reset bound
      - all
      - ``resets.sdc`` line 8: ``set_max_delay -ignore_clock_latency -from [get_ports core_rst_n]``, half the core period
-     - ``func``, ``flow``: 3, ``u_core_reset.stage1/RESET_B``, ``u_core_reset.stage2/RESET_B`` and the bypass gate input ``_*_/A_N``, where ``test_mode`` = 0 stops the path. ``shift``: 7,328, ``*/RESET_B`` of 7,261 flops and 67 ``D`` pins
+     - ``func``, ``flow``: 3, ``u_core_reset.stage1/RESET_B``, ``u_core_reset.stage2/RESET_B`` and the bypass gate input ``_*_/A_N``, where ``test_mode`` = 0 stops the path. ``shift``: 7,349, ``*/RESET_B`` of 7,277 flops, 67 ``D`` pins and the inputs of 5 antenna diodes on the core reset tree
      - The reset is asserted asynchronously, so only the wire to the reset pins is bounded.
      - A bound below the period (4.27 ns, 25 ns in ``shift``) hides no path.
    * - Ring reset bound
      - all
      - ``resets.sdc`` line 9: as line 8 for ``ring_rst_n``
-     - ``func``, ``flow``: 3, ``u_ring_reset.stage1/RESET_B``, ``u_ring_reset.stage2/RESET_B`` and the bypass gate input. ``shift``: 335, ``*/RESET_B`` of 327 flops and ``u_ring.*/D`` (8)
+     - ``func``, ``flow``: 3, ``u_ring_reset.stage1/RESET_B``, ``u_ring_reset.stage2/RESET_B`` and the bypass gate input. ``shift``: 344, ``*/RESET_B`` of 231 flops and 113 ``D`` pins (``u_config_sync.*``, ``u_ring.*``)
      - As for the core reset.
      - A bound below the period (20 ns, 25 ns in ``shift``).
    * - Reset hold waiver
      - all
      - ``resets.sdc`` line 12: ``set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]``
-     - ``func``, ``flow``: 4, ``RESET_B`` of ``u_core_reset.stage1`` and ``stage2`` (inside ``core_clk``) and of ``u_ring_reset.stage1`` and ``stage2`` (inside ``ring_clk``). ``shift``: 7,661, ``*/RESET_B`` of 7,586 flops and the 75 ``D`` pins
+     - ``func``, ``flow``: 4, ``RESET_B`` of ``u_core_reset.stage1`` and ``stage2`` (inside ``core_clk``) and of ``u_ring_reset.stage1`` and ``stage2`` (inside ``ring_clk``). ``shift``: 7,686, ``*/RESET_B`` of 7,506 flops and the 180 ``D`` pins
      - Release is synchronised inside, so the pin has no hold relation to the clock.
      - ``func``, ``flow``: the proof below, and the testbench's beat and status checks in the ``reset_release`` and ``resets`` cases. ``shift``: both resets are held high while shifting (Integration notes, Scan), as in the scan shift simulation. No check covers the chip's test program.
    * - Crossing bound, core to ring
      - all
      - ``crossings.sdc`` line 7: ``set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]``, the faster period
-     - ``func``, ``shift``: 42, ``stage1/D`` of ``u_config_sync.u_acknowledge_sync``, ``u_restart_acknowledge_sync``, ``u_want_sync``, ``u_status_sync.u_snapshot_acknowledge_sync`` and ``u_strobe_seen_sync``, ``u_status_sync.status_ring[*]/D`` (35; 43 in version 1.2), and ``RESET_B`` of ``u_status_sync.u_core_running_sync.stage1`` and ``.q``. ``flow``: 379, these and the ``SCE`` pins of the 337 ``ring_clk`` flops, whose ``scan_enable`` input delay is on ``core_clk``
+     - 50 in every mode: ``stage1/D`` of ``u_config_sync.u_acknowledge_sync``, ``u_restart_acknowledge_sync``, ``u_want_sync``, ``u_status_sync.u_snapshot_acknowledge_sync`` and ``u_strobe_seen_sync``, ``u_status_sync.status_ring[*]/D`` (43), and ``RESET_B`` of ``u_status_sync.u_core_running_sync.stage1`` and ``.q``. No ``SCE`` pin is among them in ``flow``, because the scan control cuts below take precedence over the bound.
      - The clocks are asynchronous. The bound keeps the skew between held bits within one cycle of the faster clock.
      - Between clocks. Sign-off's crossing check judges each one against its scheme (synchroniser, qualified word, reset).
    * - Crossing bound, ring to core
@@ -190,15 +190,21 @@ The endpoints without a timed path are open outputs and the inputs of cells that
    * - Crossing hold waiver, core to ring
      - all
      - ``crossings.sdc`` line 11: ``set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]``
-     - The endpoints of line 7: 42 in ``func``, 379 in ``flow``, 40 in ``shift``, where the two reset pins of ``u_core_running_sync`` are reached from ``core_rst_n`` and fall under the reset hold waiver
+     - The endpoints of line 7 in ``func`` and ``flow``. 48 in ``shift``, where the two reset pins of ``u_core_running_sync`` are reached from ``core_rst_n`` and fall under the reset hold waiver
      - The clocks have no phase relation.
      - Between clocks, as line 7.
    * - Crossing hold waiver, ring to core
      - all
      - ``crossings.sdc`` line 12: as line 11 from ``ring_clk`` to ``core_clk``
-     - The 108 endpoints of line 8, in every mode
+     - The endpoints of line 8, in every mode
      - As line 11.
      - Between clocks, as line 7.
+   * - Scan control cuts
+     - ``flow``
+     - ``scan_controls.sdc`` line 9: ``set_false_path -from [get_clocks core_clk] -through [get_ports {scan_enable test_mode}] -to [get_clocks ring_clk]``, and line 10 from ``ring_clk`` to ``core_clk``
+     - Line 9: 346, the ``SCE`` pins of every ``ring_clk`` flop (``u_ring.*`` 176, ``u_config_sync.*`` 118, ``u_status_sync.*`` 50, ``u_ring_reset.*`` 2). Line 10: 7,355, the ``SCE`` pins of every ``core_clk`` flop and clock gate. ``test_mode`` is held at 0 here, so only the paths of ``scan_enable`` are cut.
+     - A path from one clock's budget to the other clock's registers is not a crossing between the clocks.
+     - Between clocks. The own check ``make scan-enable-timing``, which reads the same file with both ports free, and the flow's hold repair time each ``SCE`` pin against its own clock's budget.
 
 The reset hold waiver is the only false path inside one clock, because each reset pin is timed against its own domain's clock. In functional operation it covers the four synchroniser flops alone. Both stages are cleared by the pin, and after release ``stage1`` loads 1 and ``stage2`` loads ``stage1``. A release that misses the removal time of ``stage1`` leaves it low, or metastable, for one cycle, which ``stage2`` resolves as in any two-flop synchroniser. ``stage2`` samples the value that ``stage1`` held before the release, which is 0, so its own removal time cannot change its output. At worst the block therefore leaves reset one cycle later, which the interface document allows (Interface and behaviour, Resets). The ``reset_release`` and ``resets`` cases place strobes and valid words in the first cycles after a release, and the testbench compares every taken beat with the reference model in cycle and data, and the status outputs in every cycle.
 
@@ -264,7 +270,7 @@ Clock tree and scan
 
 The clock tree holds the Liberty fanout limit of 8, with leaf clusters of at most eight sinks within 60 um and trunk buffers every 100 um. From version 1.1 the tree builder is given its buffers by level: ``sg13g2_buf_4`` at the leaves, ``sg13g2_buf_8`` on the trunk and ``sg13g2_buf_16`` at the root and for its balancing buffers. Version 1.0 gave it no list, and it took ``sg13g2_buf_16`` throughout, whose own internal power was two thirds of the tree's 27.6 mW (power-1, power-2). The tree builder gives the sixteen macro clock pins a tree of their own and balances it coarsely, which left them up to 0.5 ns later than the registers that capture their read data. After the tree is built, each macro's two clock pins are therefore put on a buffer of their own (``sg13g2_buf_8`` at the pins), whose input is moved up the register tree from the leaf buffer of the macro's earliest read register until the pins lead every read register by 40 ps at both corners on the placement estimate, eight levels at most. The buffer keeps the long wire to the macro off the tree net. With four levels at most (run cts-6), bank 0's plane 0 macro stopped 35 ps after its earliest read register at the fast corner, and its plane 1 macro, 14 ps ahead on the estimate, was 18 ps late once routed. In release-1 the pins climbed three to eight levels and led their read registers by 0.07 to 0.33 ns at the slow corner and 0.05 to 0.07 ns at the fast one on the placement estimate. The tree builder also leaves a few flops, mostly lone registers at the macro pins and the ring outputs, directly on trunk nets 300 to 700 um across, where their clock pins saw up to 0.28 ns of slew at the typical corner against the 0.15 ns limit (signoff-3), so each of them gets a leaf buffer of its own (29 in cts-6). The tree builder also balances the branch behind each clock gate apart from the trunk, and the drain clocks of the banks, the peak search's drain clock and the result slots' clocks arrived 0.12 to 0.29 ns before the trunk at the slow corner. Buffers therefore go in ahead of each gate's clock input until the mean arrival of its flops is within half a buffer of the trunk's mean, one to three buffers a gate (run cts-4). The port budgets count from the registers' mean clock arrival, so the constraints are read again once the tree exists, and timing is then repaired.
 
-Synthesis maps every flop to the Q-only ``sg13g2_dfrbpq_1``, and every flop becomes its mux-D scan twin ``sg13g2_sdfrbpq_1`` (version 1.0 used ``sg13g2_dfrbp_1`` and ``sg13g2_sdfrbp_1``, whose second output ``Q_N`` was unconnected at 7,610 of 7,663 flops and still charged for at each change of Q, power-2). After global placement each domain's flops are ordered along a snake through 40 um strips of the core, and the core snake is cut into eight chains of 915 or 916 flops; the ring chain holds the 337 ring_clk flops. Global placement buffers the ports before the chains exist, so the stitcher puts a buffer of its own at each scan input and output pin. No chain crosses a domain, and a chain that would end on a synchroniser's first stage ends one flop earlier. The stitcher writes the chain order beside the placed database, and the scan shift simulation reads it. Version 1.2's ECO adds 16 ``core_clk`` flops and 8 ``ring_clk`` flops to the chains of the registers that they follow: chains core3 and core5 hold 924 flops and the ring chain 345 (eco-1). Chains have no lockup latches, because each stays in one domain, and hold on the shift paths is repaired at the functional period since the flow's constraints leave ``scan_enable`` free.
+Synthesis maps every flop to the Q-only ``sg13g2_dfrbpq_1``, and every flop becomes its mux-D scan twin ``sg13g2_sdfrbpq_1`` (version 1.0 used ``sg13g2_dfrbp_1`` and ``sg13g2_sdfrbp_1``, whose second output ``Q_N`` was unconnected at 7,610 of 7,663 flops and still charged for at each change of Q, power-2). After global placement each domain's flops are ordered along a snake through 40 um strips of the core, and the core snake is cut into eight chains of 917 or 918 flops; the ring chain holds the 346 ``ring_clk`` flops (release-5). Global placement buffers the ports before the chains exist, so the stitcher puts a buffer of its own at each scan input and output pin. No chain crosses a domain, and a chain that would end on a synchroniser's first stage ends one flop earlier. The stitcher writes the chain order beside the placed database, and the scan shift simulation reads it. Chains have no lockup latches, because each stays in one domain, and hold on the shift paths is repaired at the functional period since the flow's constraints leave ``scan_enable`` free.
 
 Repair on the routed database
 -----------------------------

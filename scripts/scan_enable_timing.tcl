@@ -202,8 +202,14 @@ unset_case_analysis [get_ports test_mode]
 set targets [dict create]
 set pins {}
 set kinds {"flop RESET_B" "flop D"}
+set diodes 0
 foreach pin [get_fanout -from [get_ports test_mode] -endpoints_only -flat -trace_arcs all] {
   set inst [get_cells -of_objects $pin]
+  # Antenna diodes on the reset nets are loads with no check
+  if {[string match sg13g2_antennanp* [get_property $inst ref_name]]} {
+    incr diodes
+    continue
+  }
   set kind "flop [get_property $pin name]"
   if {$kind ni $kinds} {
     error "scan_enable_timing: test_mode reaches [get_full_name $pin], which is neither RESET_B nor D of a flop"
@@ -235,7 +241,7 @@ foreach clock {core_clk ring_clk} {
 if {$synchronisers != 4} {
   error "scan_enable_timing: $synchronisers reset synchroniser stages outside the bypass, not 4"
 }
-lappend lines "$check_corner: RESET_B pins outside the bypass: $synchronisers of the reset synchronisers, $tied tied high"
+lappend lines "$check_corner: RESET_B pins outside the bypass: $synchronisers of the reset synchronisers, $tied tied high; $diodes antenna diodes on the bypass nets left out"
 time_port test_mode $targets $pins $kinds {"recovery and setup" "removal and hold"}
 
 if {$estimate} {
