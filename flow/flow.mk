@@ -35,7 +35,7 @@ FLOW_VALUES := LAGS=$(LAGS) $(if $(CORE_WIDTH),CORE_WIDTH=$(CORE_WIDTH)) $(if $(
 
 export FRINGE_ROOT
 
-.PHONY: memories synth floorplan place cts grt route eco finish clock-report picture picture-units scan-shift-placed gate check-floorplan check-withdrawn check-bank-registers flow-gate
+.PHONY: memories synth floorplan place cts grt route eco clock finish clock-report picture picture-units scan-shift-placed gate check-floorplan check-withdrawn check-bank-registers flow-gate
 
 memories:
 	python3 $(FRINGE_ROOT)/flow/memory_list.py --output $(FLOW_BUILD)/memories.mk
@@ -63,6 +63,12 @@ eco: route
 	$(STAGE) eco --inputs $(FRINGE_ROOT)/flow/eco.tcl $(FRINGE_ROOT)/flow/eco_extract.tcl $(FRINGE_ROOT)/flow/eco_round.tcl $(FRINGE_ROOT)/flow/eco_fixes.tcl $(FRINGE_ROOT)/flow/eco_antenna.tcl $(FLOW_SETTINGS) $(SDC_FILES) --values $(FLOW_VALUES) -- $(ORFS) \
 	  RUN_SCRIPT=$(FRINGE_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
+# Macro clock pins that the routed tree leaves late move one level up the
+# register tree, by ORFS's run target
+clock: eco
+	$(STAGE) clock --inputs $(FRINGE_ROOT)/flow/macro_clock_eco.tcl $(FRINGE_ROOT)/flow/clock_arrival.tcl $(FLOW_SETTINGS) $(SDC_FILES) --values $(FLOW_VALUES) -- $(ORFS) \
+	  RUN_SCRIPT=$(FRINGE_ROOT)/flow/macro_clock_eco.tcl RUN_LOG_NAME_STEM=5_5_clock
+
 # The stream writer stamps the GDS with the time of writing, so its dates are
 # cleared to make a rebuild of the same layout give the same file.
 # The final report's drop analysis is switched off: it feeds the grid from a
@@ -70,7 +76,7 @@ eco: route
 # contradicts sign-off's, which uses the chip's feeds and the workload's power.
 FINISH_VALUES := PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
 
-finish: eco
+finish: clock
 	$(STAGE) finish --inputs $(FLOW_SETTINGS) --values $(FLOW_VALUES) $(FINISH_VALUES) -- $(ORFS) $(FINISH_VALUES)
 	python3 $(FRINGE_ROOT)/flow/gds_dates.py $(FLOW_RESULTS)/6_final.gds
 

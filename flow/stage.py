@@ -18,6 +18,7 @@ STAGES = {
     "route": {"target": "{results}/5_3_fillcell.odb", "outputs": ["5_3_fillcell.odb", "5_1_grt.sdc"],
               "own": ["5_2_*", "5_3_*"]},
     "eco": {"target": "run", "outputs": ["5_route.odb", "5_route.sdc"], "own": ["5_4_*", "5_route*"]},
+    "clock": {"target": "run", "outputs": ["5_5_clock.odb", "5_route.odb", "5_route.sdc"], "own": ["5_5_*"]},
     "finish": {"target": "finish", "outputs": ["6_final.odb", "6_final.gds", "6_final.v", "6_final.sdc"],
                "own": ["6_*"]},
 }
