@@ -396,6 +396,36 @@ Each row is one run that decided something. Figures come from the run's own repo
      - 0
      - 4.19 mm2 die
      - ``views-7.rst``
+   * - function-1
+     - 9099e8a
+     - version 1.2.1's RTL: bench, coverage and mutants with the settings reset bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-5.rst``
+   * - release-5, signoff-17 to signoff-19
+     - 9099e8a to 659803e
+     - version 1.2.1: a new layout with the held set kept out of the ring reset, scan controls timed in both domains and the macro clock stage; signed off with the release bars
+     - +0.420
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 4.19 mm2 die
+     - ``release-5.rst``
+   * - views-8, views-9
+     - ffcc531, 659803e
+     - functional and shift-mode views of release-5 before and after the macro clock stage, every port compared at three corners
+     - +0.420
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 4.19 mm2 die
+     - ``release-5.rst``
 
 Status
 ------
@@ -408,3 +438,4 @@ Status
 - release-3 is the release run of version 1.1 (clock tree buffers by level, Q-only scan flops, global routing without pin access). signoff-10 on it ended SIGNOFF PASS at 69.40 mW against the 71.4 mW goal.
 - release-4 rebuilt version 1.1 on a new machine and reached a second layout (detailed routing onwards). Version 1.1.1 (views, restart window, the flow's drop report) was released on it: signoff-12 ended SIGNOFF PASS.
 - eco-1 made version 1.2 (ring register 0x18) as a functional ECO on release-4's routed database: 85 cells added, none of version 1.1's moved or removed, 689 fillers gave way, 213 nets rerouted. signoff-16 on it ended SIGNOFF PASS with the release bars (``eco-1.rst``), and signoff-13 signed version 1.1.1's layout off again at the same commit.
+- release-5 is the release run of version 1.2.1, a new layout from a clean build folder (the held settings set kept out of the ring reset, ``scan_enable`` and ``test_mode`` timed against both clocks, register 0x18 in the RTL). A macro clock stage was added after its clock report failed at the fast corner. A clean rebuild in a second folder gave the same GDS. signoff-19 on its final layout ended SIGNOFF PASS with the release bars.
