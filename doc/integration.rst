@@ -201,11 +201,11 @@ Each hop is an ordinary ``ring_clk`` path from one engine's ``ring_out`` registe
 
 A broadcast packet is acted on by every engine, and a broadcast restart must start the new plane at the same strobe in all six (*Interface and behaviour*, Restart). The first engine to receive it holds it until its core sees the next strobe, and forwards a harmless broadcast read in its place meanwhile. It then sends the packet with the aligned bit set and requests its own restart, and every later engine forwards the aligned packet at once and requests its restart. The sixth engine has the check byte nine ``ring_clk`` cycles (360 ns) after the first sends the header, well inside the 4.37 us between strobes, so all six restart at the following boundary strobe. This works only if the six engines receive ``station_strobe`` in the same ``core_clk`` cycle, so the chip must deliver the strobes aligned. Note that the ring carries no other traffic while the first engine holds a restart, so a broadcast restart sent while the station strobes are stopped blocks the ring until that engine's ring is reset.
 
-The first engine learns of strobes through a clock crossing, so the strobe that releases a held restart is not always the first one after the check byte. A check byte that reaches the first engine between 48.533 ns and 57.066 ns before the ``core_clk`` edge that samples a strobe can be released by that strobe or by the next one (*Interface and behaviour*, Restart). In the second case all six engines still restart together, but one period (4.37 us) later. The ring controller cannot see the strobe phase, so its software must accept a broadcast restart that takes effect one strobe late, and must not infer the restart strobe from the time at which it sent the packet. The window counts from the clock edges at the block's registers. At the clock pins both edges lie closer to the strobe edge by the difference of the mean insertion delays, 1.56 ns at the slow corner and 0.63 ns at the fast one (signoff-19). The synchroniser's first flop and the strobe register can also be clocked up to the core skew apart (1.20 ns at the slow corner), so each edge can move outward by that much. The ring controller must send broadcast restarts with the aligned bit 0, and the station must give no strobe off the boundary while a broadcast restart is held, since either can restart the six engines one period apart.
+The first engine learns of strobes through a clock crossing, so the strobe that releases a held restart is not always the first one after the check byte. A check byte that reaches the first engine between 48.533 ns and 57.066 ns before the ``core_clk`` edge that samples a strobe can be released by that strobe or by the next one (*Interface and behaviour*, Restart). In the second case all six engines still restart together, but one period (4.37 us) later. The ring controller cannot see the strobe phase, so its software must accept a broadcast restart that takes effect one strobe late, and must not infer the restart strobe from the time at which it sent the packet. The window counts from the clock edges at the block's registers. At the clock pins both edges lie closer to the strobe edge by the difference of the mean insertion delays, 1.56 ns at the slow corner and 0.63 ns at the fast one (signoff-19). The synchroniser's first flop and the strobe register can also be clocked up to the core skew apart (Clocks), so each edge can move outward by that much. The ring controller must send broadcast restarts with the aligned bit 0, and the station must give no strobe off the boundary while a broadcast restart is held, since either can restart the six engines one period apart.
 
-Register 0x18 gives the number of reports dropped since the last core reset, saturating at 255 (*Interface and behaviour*, Registers and Dropped report count). It comes from the status snapshot like 0x10 to 0x14, so a read can lag the count by the snapshot's age (*Interface and behaviour*, Registers), and only a core reset clears it. Software that polls it while ``result_ready`` is held low learns of drops that no report carries, since beat 0's drop count leaves only with the next report. Before version 1.2 a read of 0x18 returned 0, as every unused address does.
+Register 0x18 gives the number of reports dropped since the last core reset, saturating at 255 (*Interface and behaviour*, Registers and Dropped report count). It comes from the status snapshot like 0x10 to 0x14, so a read can lag the count by the snapshot's age (*Interface and behaviour*, Registers), and only a core reset clears it. Software that polls it while ``result_ready`` is held low learns of drops that no report carries, since beat 0's drop count leaves only with the next report.
 
-Version 1.2.1 is a new layout of the whole block (release-5). Its pins, their order and the outline are those of version 1.2, but every cell was placed again, so a chip timed with version 1.2's views must take version 1.2.1's (views-9). A ring reset no longer clears the held settings set, so software that resets the ring during a transfer gets either the set it applied or the zero set in the core, never a mix (*Interface and behaviour*, Settings transfer).
+Version 1.2.1 is a new layout of the whole block (release-5). Its pins, their order and the outline are those of version 1.2, but every cell was placed again, so a chip timed with version 1.2's views must take version 1.2.1's (views-9). *Interface and behaviour*, Settings transfer, gives the sets that the core can take when the ring is reset during a transfer.
 
 Scan
 ----

@@ -482,7 +482,7 @@ Settings transfer
 
 The held set crosses to the core by a four-phase handshake. The ring raises a request, and leaves the held set unchanged until the core's acknowledgement has risen and fallen again. The core copies the whole held set, with its count, into its pending register and raises the acknowledgement. A transfer ends at most 8 ``ring_clk`` cycles (320 ns) after the ``ring_clk`` edge that samples the check byte of the apply that starts it, while the core is out of reset, and a remembered apply starts its transfer one cycle after the current one ends. At the next boundary cycle that starts a plane the whole pending set becomes the active set, and every stage takes its values from the active set, so a plane is accumulated, searched and reported with exactly one set. The thresholds and count of a plane stay with it through its drain.
 
-Releasing either reset forces one transfer of the held set without changing its count. A core reset requests its forced transfer within a few ``ring_clk`` cycles of being asserted, and the transfer stays in progress until the core takes the held set again after release. Applies during the rest of the core reset are therefore remembered, so two or more of them give one transfer after the forced one. A core that has not yet received a set since its reset uses the reset values (all zeros).
+Releasing either reset forces one transfer of the held set without changing its count. A core reset requests its forced transfer within 5 ``ring_clk`` cycles of being asserted, and the transfer stays in progress until the core takes the held set again after release. Applies during the rest of the core reset are therefore remembered, so two or more of them give one transfer after the forced one. A forced transfer ends at most 9 ``ring_clk`` cycles (360 ns) after the engine leaves the reset that forced it, or 13 (520 ns) after a core reset shorter than 5 ``ring_clk`` cycles (200 ns). After a core reset that lasts at least 5 ``ring_clk`` cycles, a strobe in cycle *r* + 4 or later (see Resets) starts a plane with the held set (one cycle later when the release misses the synchroniser's setup time). A core that has not yet received a set since its reset uses the reset values (all zeros).
 
 A ring reset leaves the held set unchanged while it is asserted, so a transfer in progress gives the core either the whole held set or none of it. The set and its count are cleared to 0 at the first ``ring_clk`` edge after the engine leaves the reset, the edge at which the forced transfer raises its request. A set that the core takes during the ring reset becomes active only if a plane starts before the zero set reaches the core.
 
@@ -513,7 +513,7 @@ The window comes from the clock crossing. One ``ring_clk`` cycle after the check
 
 An addressed restart, or a broadcast restart with the aligned bit set, passes only the two-flop synchroniser of the restart request and the core's waiting flag. It takes effect at a boundary strobe whose sampling ``core_clk`` edge comes more than 25.6 ns (three ``core_clk`` cycles) after the ``ring_clk`` edge that samples its check byte, and at the next boundary strobe when that edge comes less than 17.066 ns (two cycles) after it, or before it. In between, either is correct.
 
-In both windows the edges count from the ``core_clk`` edge at the strobe register and assume that the synchroniser's first flop sees the same edge. The two flops can be clocked up to the core clock's skew apart (1.07 ns at the slow corner in signoff-10), so either edge can move outward by that much on silicon.
+In both windows the edges count from the ``core_clk`` edge at the strobe register and assume that the synchroniser's first flop sees the same edge. The two flops can be clocked up to the core clock's skew apart (*Integration notes*, Clocks), so either edge can move outward by that much on silicon.
 
 Any strobe that the core registers releases a held restart, including one that is not on a boundary. A stray strobe shortly before a boundary strobe can then release the packet so late that the first engines request before that boundary and the last ones after it, and the engines restart one period apart. The station must therefore give no strobe off the boundary while a broadcast restart is held.
 
@@ -524,7 +524,7 @@ Resets
 
 Each reset is asserted asynchronously and released synchronously to its own clock through a reset synchroniser, unless ``test_mode`` is 1.
 
-**Core reset alone.** Every core register returns to its reset value: the engine is in acquisition, ``station_lock``, ``station_slip`` and ``result_valid`` go to 0 at the next ``core_clk`` edge, the lag history is cleared, any report in progress or pending is lost, and the drop counter is cleared. No sample, strobe or ``result_ready`` is accepted while the reset is asserted. The core leaves reset at the second ``core_clk`` edge after the release: when ``core_rst_n`` is first high in cycle *r*, the inputs of cycles *r* and *r* + 1 are ignored as in reset, and cycle *r* + 2 is the first whose sample, strobe and ``result_ready`` are taken. A release that misses the synchroniser's setup time at the edge that ends cycle *r* can be taken one cycle later. After release the next strobe starts plane 0, and the held set is transferred again. A strobe in cycle *r* + 2 starts a plane with the reset values, because the transfer cannot reach the core before then. The ring keeps working, and reads of core status return the reset values.
+**Core reset alone.** Every core register returns to its reset value: the engine is in acquisition, ``station_lock``, ``station_slip`` and ``result_valid`` go to 0 at the next ``core_clk`` edge, the lag history is cleared, any report in progress or pending is lost, and the drop counter is cleared. No sample, strobe or ``result_ready`` is accepted while the reset is asserted. The core leaves reset at the second ``core_clk`` edge after the release: when ``core_rst_n`` is first high in cycle *r*, the inputs of cycles *r* and *r* + 1 are ignored as in reset, and cycle *r* + 2 is the first whose sample, strobe and ``result_ready`` are taken. A release that misses the synchroniser's setup time at the edge that ends cycle *r* can be taken one cycle later. After release the next strobe starts plane 0, and the held set is transferred again. A strobe in cycle *r* + 2 or *r* + 3 starts a plane with the reset values, because the transfer cannot reach the core before then (see Settings transfer). The ring keeps working, and reads of core status return the reset values.
 
 **Ring reset alone.** Every ring register, the staging registers and the framing error count return to 0, and the held set is cleared after release (see Settings transfer). ``ring_out`` goes idle at the next ``ring_clk`` edge. After release the engine forwards bytes unchanged until the next header, and the zero held set is transferred to the core, where it becomes active when the next plane starts. The core keeps accumulating and reporting meanwhile.
 
