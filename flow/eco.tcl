@@ -9,43 +9,11 @@
 # parasitics, three at most, and a closing round repairs slew and
 # capacitance on the wires that the timing rounds left, and a last timing
 # round follows where that round left a miss. Antenna repair (eco_antenna.tcl) then
-# routes the nets that break the rule again, and its database becomes
-# 5_route.odb for the final stage.
+# routes the nets that break the rule again, timing rounds follow while its
+# slack misses (eco_procs.tcl), and the last database becomes 5_route.odb for
+# the final stage.
 
-# Limits of the targeted repairs in eco_fixes.tcl: slew and capacitance at
-# 85% of the standard cells' 2.5074 ns and 300 fF at the slow corner, the
-# buffer that takes a weak driver's wire, and the room that a register needs
-# on its own paths before its clock is delayed for a setup miss. One buffer
-# of the delay chain gained 0.076 ns at the slow corner on eco-6's database.
-array set ::eco_limits {
-  ECO_MAX_SLEW 2.13
-  ECO_MAX_CAP 0.255
-  ECO_SLEW_BUFFER sg13g2_buf_8
-  ECO_SKEW_BUFFER sg13g2_buf_1
-  ECO_SKEW_STAGES 3
-  ECO_SKEW_LAUNCH 0.5
-  ECO_SKEW_HOLD 0.4
-}
-foreach {name value} [array get ::eco_limits] {
-  set ::env($name) $value
-}
-
-proc ::eco_session {script settings} {
-  foreach {name value} $settings {
-    set ::env($name) $value
-  }
-  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
-    [file join $::env(FRINGE_ROOT) flow $script] >@ stdout 2>@ stderr
-}
-
-proc ::eco_slack {stem} {
-  ::eco_session eco_extract.tcl [list ECO_ODB $stem.odb ECO_SPEF $::env(RESULTS_DIR)/$stem.spef \
-    ECO_SLACK $::env(RESULTS_DIR)/$stem.slack]
-  set stream [open $::env(RESULTS_DIR)/$stem.slack]
-  set slack [read $stream]
-  close $stream
-  return $slack
-}
+source [file join $::env(FRINGE_ROOT) flow eco_procs.tcl]
 
 set results $::env(RESULTS_DIR)
 file copy -force $results/5_3_fillcell.odb $results/5_4_eco_0.odb
@@ -101,12 +69,16 @@ if {$setup < 0.0 || $hold < 0.0} {
   }
 }
 
-# Diodes for the rerouted nets, and the slack once more
+# Diodes for the rerouted nets, and the slack once more, with timing rounds
+# where the diodes' routes leave a miss
 ::eco_session eco_antenna.tcl [list ECO_INPUT $stem.odb ECO_OUTPUT 5_4_eco_antenna]
-set stem 5_4_eco_antenna
-lassign [::eco_slack $stem] setup hold
-puts "eco: $stem setup $setup ns, hold $hold ns"
+set stem [::eco_mend 5_4_eco_antenna 5_4_eco_mend]
 
+# The ECO's last database under one name, with its extraction, for the macro
+# clock stage
+foreach suffix {odb sdc spef.max spef.min} {
+  file copy -force $results/$stem.$suffix $results/5_4_eco_final.$suffix
+}
 file copy -force $results/$stem.odb $results/5_route.odb
 file copy -force $results/$stem.sdc $results/5_route.sdc
-puts "eco: 5_route.odb is $stem"
+puts "eco: 5_route.odb and 5_4_eco_final.odb are $stem"

@@ -7,7 +7,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_antenna_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1]
 for {set round 1} {[check_antennas] && $round <= 3} {incr round} {
   remove_fillers
   repair_antennas
@@ -15,7 +15,7 @@ for {set round 1} {[check_antennas] && $round <= 3} {incr round} {
   filler_placement $::env(FILL_CELLS)
   global_connect
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_antennas.log
 check_placement -verbose
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb

@@ -107,7 +107,7 @@ puts "eco: $::env(ECO_OUTPUT), [dict size $touched] nets touched, $destroyed wir
 # detailed router, which clears it.
 global_route -end_incremental -allow_congestion
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }

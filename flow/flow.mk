@@ -27,8 +27,10 @@ SDC_FILES := $(wildcard $(FRINGE_ROOT)/constraints/*.sdc)
 FLOORPLAN_SCRIPTS := $(addprefix $(FRINGE_ROOT)/flow/,stages/floorplan.mk geometry.tcl pins.tcl macros.tcl \
   rows.tcl pdn.tcl scan_replace.tcl)
 PLACE_SCRIPTS := $(addprefix $(FRINGE_ROOT)/flow/,stages/place.mk scan_stitch.tcl place_connect.tcl)
+RENUMBER_SCRIPTS := $(addprefix $(FRINGE_ROOT)/flow/,renumber.tcl renumber_read.tcl block_summary.tcl)
 CTS_SCRIPTS := $(addprefix $(FRINGE_ROOT)/flow/,stages/cts.mk post_cts.tcl clock_arrival.tcl gate_clocks.tcl macro_clocks.tcl \
   clock_leaves.tcl) $(SDC_FILES)
+ECO_SCRIPTS := $(addprefix $(FRINGE_ROOT)/flow/,eco_procs.tcl eco_extract.tcl eco_round.tcl eco_fixes.tcl eco_antenna.tcl)
 GRT_SCRIPTS := $(addprefix $(FRINGE_ROOT)/flow/,stages/route.mk global_route.tcl antennas.tcl)
 ROUTE_SCRIPTS := $(addprefix $(FRINGE_ROOT)/flow/,stages/route.mk)
 FLOW_VALUES := LAGS=$(LAGS) $(if $(CORE_WIDTH),CORE_WIDTH=$(CORE_WIDTH)) $(if $(CORE_HEIGHT),CORE_HEIGHT=$(CORE_HEIGHT))
@@ -46,8 +48,12 @@ synth: memories
 floorplan: synth
 	$(STAGE) floorplan --inputs $(FLOORPLAN_SCRIPTS) $(FLOW_SETTINGS) --values $(FLOW_VALUES) -- $(ORFS)
 
+# Placement, then its database read again from DEF so that every object is
+# numbered in file order (flow/renumber.tcl)
 place: floorplan
 	$(STAGE) place --inputs $(PLACE_SCRIPTS) $(FLOW_SETTINGS) --values $(FLOW_VALUES) -- $(ORFS)
+	$(STAGE) renumber --inputs $(RENUMBER_SCRIPTS) $(FLOW_SETTINGS) --values $(FLOW_VALUES) -- $(ORFS) \
+	  RUN_SCRIPT=$(FRINGE_ROOT)/flow/renumber.tcl RUN_LOG_NAME_STEM=3_6_renumber
 
 cts: place
 	$(STAGE) cts --inputs $(CTS_SCRIPTS) $(FLOW_SETTINGS) --values $(FLOW_VALUES) -- $(ORFS)
@@ -60,14 +66,15 @@ route: grt
 
 # Timing repair on the routed database, by ORFS's run target
 eco: route
-	$(STAGE) eco --inputs $(FRINGE_ROOT)/flow/eco.tcl $(FRINGE_ROOT)/flow/eco_extract.tcl $(FRINGE_ROOT)/flow/eco_round.tcl $(FRINGE_ROOT)/flow/eco_fixes.tcl $(FRINGE_ROOT)/flow/eco_antenna.tcl $(FLOW_SETTINGS) $(SDC_FILES) --values $(FLOW_VALUES) -- $(ORFS) \
+	$(STAGE) eco --inputs $(FRINGE_ROOT)/flow/eco.tcl $(ECO_SCRIPTS) $(FLOW_SETTINGS) $(SDC_FILES) --values $(FLOW_VALUES) -- $(ORFS) \
 	  RUN_SCRIPT=$(FRINGE_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # Macro clock pins that the routed tree leaves late move one level up the
-# register tree, by ORFS's run target
+# register tree, and the result is timed and repaired again, by ORFS's run
+# target
 clock: eco
-	$(STAGE) clock --inputs $(FRINGE_ROOT)/flow/macro_clock_eco.tcl $(FRINGE_ROOT)/flow/clock_arrival.tcl $(FLOW_SETTINGS) $(SDC_FILES) --values $(FLOW_VALUES) -- $(ORFS) \
-	  RUN_SCRIPT=$(FRINGE_ROOT)/flow/macro_clock_eco.tcl RUN_LOG_NAME_STEM=5_5_clock
+	$(STAGE) clock --inputs $(FRINGE_ROOT)/flow/clock.tcl $(FRINGE_ROOT)/flow/macro_clock_eco.tcl $(FRINGE_ROOT)/flow/clock_arrival.tcl $(ECO_SCRIPTS) $(FLOW_SETTINGS) $(SDC_FILES) --values $(FLOW_VALUES) -- $(ORFS) \
+	  RUN_SCRIPT=$(FRINGE_ROOT)/flow/clock.tcl RUN_LOG_NAME_STEM=5_5_clock
 
 # The stream writer stamps the GDS with the time of writing, so its dates are
 # cleared to make a rebuild of the same layout give the same file.

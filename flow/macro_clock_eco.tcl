@@ -5,19 +5,20 @@
 # the earliest register that captures its read data by less than the margin
 # below, at either corner, has its buffer's input moved one level up the
 # register tree, and only the two nets whose pins changed are routed again.
-# The stage starts from the ECO's last database, so running it again gives
-# the same result.
+# Run by clock.tcl, which then checks the slack of the result. The session
+# starts from the ECO's last database, so running it again gives the same
+# result.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_antenna.odb 5_1_grt.sdc
+load_design 5_4_eco_final.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 
 set ::clock_tree_built 1
 source $::env(FRINGE_FLOW_SDC)
 set_propagated_clock [all_clocks]
-read_spef -corner slow $results/5_4_eco_antenna.spef.max
-read_spef -corner fast $results/5_4_eco_antenna.spef.min
+read_spef -corner slow $results/5_4_eco_final.spef.max
+read_spef -corner fast $results/5_4_eco_final.spef.min
 orfs_write_sdc $results/5_5_clock.sdc
 source [file join $::env(FRINGE_ROOT) flow clock_arrival.tcl]
 
@@ -120,5 +121,3 @@ global_connect
 check_placement -verbose
 
 orfs_write_db $results/5_5_clock.odb
-file copy -force $results/5_5_clock.odb $results/5_route.odb
-file copy -force $results/5_5_clock.sdc $results/5_route.sdc

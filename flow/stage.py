@@ -13,6 +13,7 @@ STAGES = {
     "synth": {"target": "synth", "outputs": ["1_synth.odb", "1_synth.sdc"], "own": ["1_*"]},
     "floorplan": {"target": "floorplan", "outputs": ["2_floorplan.odb", "2_floorplan.sdc"], "own": ["2_*"]},
     "place": {"target": "place", "outputs": ["3_place.odb", "3_place.sdc", "3_scan_chains.txt"], "own": ["3_*"]},
+    "renumber": {"target": "run", "outputs": ["3_place.odb"], "own": ["3_6_*"]},
     "cts": {"target": "cts", "outputs": ["4_cts.odb", "4_cts.sdc"], "own": ["4_*"]},
     "grt": {"target": "grt", "outputs": ["5_1_grt.odb"], "own": ["5_1_*", "route.guide"]},
     "route": {"target": "{results}/5_3_fillcell.odb", "outputs": ["5_3_fillcell.odb", "5_1_grt.sdc"],

@@ -7,11 +7,12 @@ import pathlib
 import re
 import sys
 
-# Stage results in flow order, as flow/stage.py lists them
+# Stage results in flow order, as flow/stage.py lists them, and placement's
+# database before the renumber stage
 RESULTS = [
     "1_2_yosys.v", "1_synth.odb", "1_synth.sdc",
     "2_floorplan.odb", "2_floorplan.sdc",
-    "3_place.odb", "3_place.sdc", "3_scan_chains.txt",
+    "3_5_place_dp.odb", "3_place.odb", "3_place.sdc", "3_scan_chains.txt",
     "4_cts.odb", "4_cts.sdc",
     "5_1_grt.odb", "5_1_grt.sdc",
     "5_3_fillcell.odb",
