@@ -5,13 +5,14 @@
 # router's patches from the database in memory, and each round of repair and
 # routing (eco_round.tcl), because a second round in one session stops in the
 # incremental global route. A first round repairs slew and capacitance, then
-# timing rounds repeat until setup and hold are met on the extracted
-# parasitics, three at most, and a closing round repairs slew and
-# capacitance on the wires that the timing rounds left, and a last timing
-# round follows where that round left a miss. Antenna repair (eco_antenna.tcl) then
-# routes the nets that break the rule again, timing rounds follow while its
-# slack misses (eco_procs.tcl), and the last database becomes 5_route.odb for
-# the final stage.
+# timing rounds repeat until setup is met and hold clears the window of
+# eco_procs.tcl on the extracted parasitics, three at most, and a closing
+# round repairs slew and capacitance on the wires that the timing rounds
+# left, and a last timing round follows where that round left a miss or a
+# hold slack within the window. Antenna repair (eco_antenna.tcl) then routes
+# the nets that break the rule again, timing rounds follow while its slack
+# misses or stays within the window (eco_procs.tcl), and the last database
+# becomes 5_route.odb for the final stage.
 
 source [file join $::env(FRINGE_ROOT) flow eco_procs.tcl]
 
@@ -34,7 +35,7 @@ set rounds 3
 for {set round 1} {1} {incr round} {
   lassign [::eco_slack $stem] setup hold
   puts "eco: $stem setup $setup ns, hold $hold ns"
-  if {($setup >= 0.0 && $hold >= 0.0) || $round > $rounds} {
+  if {![::eco_misses $setup $hold] || $round > $rounds} {
     break
   }
   # A round that stops leaves the database of the round before it
@@ -58,7 +59,7 @@ if {[catch {::eco_session eco_round.tcl [list ECO_INPUT $stem.odb ECO_SPEF $resu
 
 # The closing round's buffers load paths that the timing rounds had met, so
 # one more timing round follows where it left a miss
-if {$setup < 0.0 || $hold < 0.0} {
+if {[::eco_misses $setup $hold]} {
   if {[catch {::eco_session eco_round.tcl [list ECO_INPUT $stem.odb ECO_SPEF $results/$stem.spef \
                 ECO_OUTPUT 5_4_eco_last ECO_MODE timing]} message]} {
     puts "eco: the last timing round stopped, $stem stands: [lindex [split $message \n] end]"

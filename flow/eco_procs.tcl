@@ -6,7 +6,12 @@
 # buffer that takes a weak driver's wire, and the room that a register needs
 # on its own paths before its clock is delayed for a setup miss. One buffer
 # of the delay chain gained 0.076 ns at the slow corner on eco-6's database.
+# ECO_HOLD_WINDOW is the extracted hold slack below which a macro input gets
+# a buffer in a timing round (eco_round.tcl), and below which another round
+# follows: a round's resizer can take a macro input as met that the
+# extraction of the routed round reads within the window (release-6).
 array set ::eco_limits {
+  ECO_HOLD_WINDOW 0.02
   ECO_MAX_SLEW 2.13
   ECO_MAX_CAP 0.255
   ECO_SLEW_BUFFER sg13g2_buf_8
@@ -36,14 +41,20 @@ proc ::eco_slack {stem} {
   return $slack
 }
 
+# Whether an extracted slack asks for another timing round: a setup miss, or
+# hold within the window
+proc ::eco_misses {setup hold} {
+  expr {$setup < 0.0 || $hold < $::env(ECO_HOLD_WINDOW)}
+}
+
 # Timing rounds, each followed by antenna repair, while the extracted slack of
-# stem misses at either corner, three at most. Returns the last database's stem
+# stem misses or leaves hold within the window, three at most. Returns the last database's stem
 # and prints the slack that it leaves; a miss that the rounds leave is printed
 # as such and left to sign-off.
 proc ::eco_mend {stem prefix} {
   lassign [::eco_slack $stem] setup hold
   puts "eco: $stem setup $setup ns, hold $hold ns"
-  for {set pass 1} {($setup < 0.0 || $hold < 0.0) && $pass <= 3} {incr pass} {
+  for {set pass 1} {[::eco_misses $setup $hold] && $pass <= 3} {incr pass} {
     if {[catch {::eco_session eco_round.tcl [list ECO_INPUT $stem.odb ECO_SPEF $::env(RESULTS_DIR)/$stem.spef \
                   ECO_OUTPUT ${prefix}_$pass ECO_MODE timing]} message]} {
       puts "eco: mending round $pass stopped, $stem stands: [lindex [split $message \n] end]"
@@ -56,6 +67,8 @@ proc ::eco_mend {stem prefix} {
   }
   if {$setup < 0.0 || $hold < 0.0} {
     puts "eco: MISS $stem setup $setup ns, hold $hold ns after the mending rounds"
+  } elseif {[::eco_misses $setup $hold]} {
+    puts "eco: $stem hold $hold ns is met but within the window after the mending rounds"
   }
   return $stem
 }

@@ -47,27 +47,21 @@ if {$::env(ECO_MODE) eq "design"} {
   # stopped with RSZ-0074 on the routed database, so setup is repaired by
   # sizing and pin swaps only. Hold buffers are still inserted.
   set ::env(SETUP_MOVE_SEQUENCE) "sizeup,swap"
+  # Hold misses that the repair leaves (RSZ-0064), mostly macro data inputs,
+  # get a buffer where setup has room for it. The repair judges the nets
+  # that it changes by estimates: it believed one such input met while its
+  # extraction read -0.039 ns, and on release-6's first round it left bank
+  # 3's write_data[25] into its plane 0 macro at +0.014 ns on the extracted
+  # wires, where it read +0.011 ns once routed. So every endpoint within the
+  # window of eco_procs.tcl is taken, as the extracted wires give it before
+  # the repair and as the session gives it after.
+  set mended [::eco_mend_window]
   # Setup misses on the extracted wires get a later capture clock first, where
   # the register has room on its own paths: pin swaps read +0.05 ns in the
   # session and lost it again once routed (eco-6)
   ::eco_skew
   repair_timing_helper
-
-  # Hold misses that the repair leaves (RSZ-0064), mostly macro data inputs
-  # at the slow corner, get a buffer where setup has room for it. The repair
-  # believed one such input met while its extraction read -0.039 ns, so every
-  # endpoint within 20 ps is taken.
-  set mended 0
-  foreach path [find_timing_paths -path_delay min -slack_max 0.02 -group_path_count 50 \
-                  -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin direction] ne "input" || [sta::is_clock_src $pin]} continue
-    set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
-    if {$setup eq "" || $setup < 1.0} continue
-    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [list $pin] -buffer_name eco_hold_[incr ::eco_hold_count] \
-      -net_name eco_hold_net
-    incr mended
-  }
+  incr mended [::eco_mend_window]
   puts "eco: $mended hold endpoints mended by a buffer"
 
 }
