@@ -145,13 +145,19 @@ proc ::eco_skew {} {
 
 # A buffer in front of each input pin whose hold slack lies within
 # ECO_HOLD_WINDOW ns, fifty endpoints at most, where the pin's setup slack is
-# at least 1 ns. Returns the number of buffers.
+# at least 1 ns. Returns the number of buffers. The pins are listed before
+# the first buffer goes in, since a path found before a change to the
+# netlist crashes the session when read after it.
 proc ::eco_mend_window {} {
-  set mended 0
+  set pins {}
   foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_WINDOW) -group_path_count 50 \
                   -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
     if {[get_property $pin direction] ne "input" || [sta::is_clock_src $pin]} continue
+    lappend pins $pin
+  }
+  set mended 0
+  foreach pin $pins {
     set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
     if {$setup eq "" || $setup < 1.0} continue
     insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [list $pin] -buffer_name eco_hold_[incr ::eco_hold_count] \
