@@ -16,13 +16,35 @@ proc ::block_properties {block} {
   return $properties
 }
 
+# The block's routing layer range, for signals and for clocks, by the
+# setters that make it again
+proc ::block_layers {block} {
+  set layers {}
+  foreach name {MinRoutingLayer MaxRoutingLayer MinLayerForClock MaxLayerForClock} {
+    lappend layers set$name [$block get$name]
+  }
+  return $layers
+}
+
 proc ::block_summary {block} {
   set lines {}
   lappend lines "die [[$block getDieArea] ll] [[$block getDieArea] ur]"
   lappend lines "core [[$block getCoreArea] ll] [[$block getCoreArea] ur]"
+  foreach {name value} [::block_layers $block] {
+    lappend lines "$name $value"
+  }
   foreach rule [$block getGlobalConnects] {
     lappend lines "connect [[$rule getNet] getName] [$rule getInstPattern] [$rule getPinPattern]"
   }
+  set sequential {}
+  foreach lib [[$block getDb] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master isSequential]} {
+        lappend sequential [$master getName]
+      }
+    }
+  }
+  lappend lines "sequential masters [lsort $sequential]"
   foreach kind {Insts Nets BTerms Rows Regions Groups Blockages Obstructions} {
     lappend lines "[string tolower $kind] [llength [$block get$kind]]"
   }

@@ -10,9 +10,10 @@
 # tree and everything after it start from the same database whichever order
 # the placer left.
 #
-# DEF holds no supply connection rules and no block properties, so they are
-# carried over as commands, and the new database must give back the same DEF
-# and the same block summary, or the stage fails.
+# DEF holds no supply connection rules, no routing layer range and no block
+# properties, so they are carried over as commands, and the new database must
+# give back the same DEF and the same block summary (block_summary.tcl), or
+# the stage fails.
 
 set results $::env(RESULTS_DIR)
 read_db $results/3_5_place_dp.odb
@@ -22,8 +23,8 @@ write_def $results/3_6_renumber_in.def
 
 source [file join $::env(FRINGE_ROOT) flow block_summary.tcl]
 
-# Supply connection rules and the block's properties, as the commands that
-# make them again
+# Supply connection rules, the routing layer range and the block's
+# properties, as the commands that make them again
 set stream [open $results/3_6_renumber_connect.tcl w]
 foreach rule [$block getGlobalConnects] {
   set command [list add_global_connection -net [[$rule getNet] getName] \
@@ -32,6 +33,9 @@ foreach rule [$block getGlobalConnects] {
     error "renumber: a supply rule of [[$rule getNet] getName] is bound to a region, which this stage does not carry"
   }
   puts $stream $command
+}
+foreach {setter value} [::block_layers $block] {
+  puts $stream "\[ord::get_db_block\] $setter $value"
 }
 # A new property goes to the head of the list, so they are made last first
 foreach property [lreverse [::block_properties $block]] {

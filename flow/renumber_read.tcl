@@ -4,6 +4,10 @@
 # DEF's order. The DEF and block summary that the new database gives are
 # written beside it, for renumber.tcl to compare with the ones it was made from.
 
+# The Liberty first, as the flow's sessions read it, so that the masters
+# carry what it gives them (which are sequential)
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 if {[info exists ::env(ADDITIONAL_LEFS)]} {
