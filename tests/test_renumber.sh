@@ -2,8 +2,8 @@
 # The renumber stage (flow/renumber.tcl) on two copies of the floorplan's
 # database that differ only in the order of their free slots: the copies'
 # files differ, the renumbered databases must be equal byte for byte, and a
-# new database read without the carried supply rules and properties must
-# fail the stage's comparison.
+# new database read without the carried supply rules, layer range and
+# properties must fail the stage's comparison.
 set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
 source_odb=${1:-$root/build/flow/results/ihp-sg13g2/fringe_engine/base/2_floorplan.odb}
@@ -41,18 +41,14 @@ echo "renumber: copies differ, renumbered databases equal ($(sha256sum <"$work/f
 # The bad input: the DEF read again without the carried commands
 : >"$work/empty_connect.tcl"
 results=$work/flow/results/ihp-sg13g2/fringe_engine/base
-orfs_value() {
-    make -s --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$root/flow/config.mk" WORK_HOME="$work/flow" \
-        FRINGE_ROOT="$root" "print-$1" | sed -n "s/^$1: *//p"
-}
-TECH_LEF=$(orfs_value TECH_LEF) SC_LEF=$(orfs_value SC_LEF) ADDITIONAL_LEFS=$(orfs_value ADDITIONAL_LEFS) \
-    RENUMBER_DEF="$results/3_6_renumber_in.def" RENUMBER_CONNECT="$work/empty_connect.tcl" RENUMBER_OUT="$work/bare" \
-    FRINGE_ROOT="$root" openroad -no_init -no_splash -exit "$root/flow/renumber_read.tcl" >"$work/bare.log" 2>&1 ||
+RENUMBER_DEF="$results/3_6_renumber_in.def" RENUMBER_CONNECT="$work/empty_connect.tcl" RENUMBER_OUT="$work/bare" \
+    make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$root/flow/config.mk" WORK_HOME="$work/flow" \
+    FRINGE_ROOT="$root" run RUN_SCRIPT="$root/flow/renumber_read.tcl" RUN_LOG_NAME_STEM=bare >"$work/bare.log" 2>&1 ||
     { tail -3 "$work/bare.log"; echo "FAIL renumber: the bare read stopped"; exit 1; }
 if cmp -s "$results/3_6_renumber_in.summary" "$work/bare.summary"; then
-    echo "FAIL renumber: a database without the supply rules and properties passed the comparison"
+    echo "FAIL renumber: a database without the carried commands passed the comparison"
     exit 1
 fi
-echo "renumber: a database without the carried rules and properties fails the comparison:"
+echo "renumber: a database without the carried commands fails the comparison:"
 diff "$results/3_6_renumber_in.summary" "$work/bare.summary" | grep '^[<>]' | head -3
 echo "PASS renumber"
