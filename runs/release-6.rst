@@ -102,7 +102,7 @@ All with eight threads, from the second placement above.
      - GDS; sign-off failed (signoff-20, below)
    * - c4
      - the renumber stage with the Liberty and the routing layer range (commit c15359d)
-     - running at this commit
+     - ECO at +0.066 / +0.050 ns and macro clock stage at +0.067 / +0.050 ns (below); GDS
 
 c3's ECO read, on its own extraction:
 
@@ -132,12 +132,41 @@ The same renumbered database also had no sequential masters, since the new datab
 
    3_place.odb  f81d13e5f68f6ab3dfa3b5b2951aa62469d8edafbb1828421ec8a7f27b2bd9a1   (from either 3_5_place_dp.odb)
 
-Build c4 runs from that database.
+Build c4 runs from that database. Its routed database has no net above Metal5, and its ECO read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO database
+     - Setup / hold (ns)
+   * - Routed, before the ECO
+     - -0.129 / -0.045
+   * - Slew and capacitance round
+     - -2.921 / -0.079 (the free ``scan_enable`` path of the flow's constraints)
+   * - Timing round 1 (18 endpoints mended by the window)
+     - -0.135 / +0.047
+   * - Timing round 2
+     - +0.052 / +0.050
+   * - Closing slew and capacitance round
+     - -0.180 / +0.046
+   * - Last timing round
+     - +0.057 / +0.050
+   * - After antenna repair
+     - +0.066 / +0.050
+
+The macro clock stage then moved the clock buffers of bank 0's plane 0 macro and bank 3's plane 0 macro one level up, whose clock pins led their earliest read register by less than 20 ps (bank 0's plane 0 trailed it by 23 ps at the slow corner and 5 ps at the fast one, bank 3's plane 0 led by 14 ps at the fast corner), routed the four nets again, and stopped in OpenSTA's arrival search while it extracted the result, as the ECO stage of release-5 did once. The stage was run again from its start, made the same two moves, and its extraction then read:
+
+::
+
+   eco: 5_5_clock setup 0.066 ns, hold -0.011 ns    (bank 3's write_data[24] into u_plane1.u_sram, fast corner)
+   eco: 5_5_clock_mend_1_antenna setup 0.067 ns, hold 0.050 ns
+
+The moves put a hold miss on a macro that did not move, and the macro clock stage of version 1.2.1 would have passed it on without timing it. One mending round with its antenna repair closed it.
 
 What was not done
 -----------------
 
 - The second placement's course was not followed to GDS with the old flow, since its ECO stage stopped in OpenSTA, so the miss above was not reproduced at sign-off here.
-- c4 has not reached sign-off at this commit, so version 1.2.2 is not signed off, and version 1.2.1 (release-5) stays the signed-off release.
+- c4's layout had not been through sign-off at this commit (GDS ``190f87c51d0e3aab974d6646e734f67a7a31c028d156b39508a6dc8410ec28f2``), so version 1.2.2 is not signed off, and version 1.2.1 (release-5) stays the signed-off release.
 - The renumbered flow was run on one machine. Earlier releases' rebuilds from one placement database repeated byte for byte (rebuild-1, release-5), which is the ground for expecting one layout from one commit elsewhere; a build on a second machine was not made.
 - The kit's extra DRC rules were not run on any layout of this record.
