@@ -1,19 +1,19 @@
 name,figure,value
 fringe_engine,bench_loop_latency_cycles,5
 fringe_engine,bench_report_latency_cycles,4691
-fringe_engine,cell_area_um2,1.1695e+06
+fringe_engine,cell_area_um2,1.16989e+06
 fringe_engine,core_area_um2,4.09529e+06
 fringe_engine,die_area_um2,4.18528e+06
-fringe_engine,excepted_endpoints,16030
+fringe_engine,excepted_endpoints,16020
 fringe_engine,exceptions,11
-fringe_engine,hold_slack_ns,0.049989
+fringe_engine,hold_slack_ns,0.050383
 fringe_engine,max_delays_ns,107.799
 fringe_engine,period_ns,8.533
-fringe_engine,power_mw,68.8282
-fringe_engine,setup_slack_ns,0.345509
+fringe_engine,power_mw,68.7733
+fringe_engine,setup_slack_ns,0.305679
 fringe_engine,synth_cells,128380
-fringe_engine,timed_endpoints,46821
-fringe_engine,wire_length_um,3.20033e+06
+fringe_engine,timed_endpoints,46816
+fringe_engine,wire_length_um,3.1982e+06
 fringe_engine_eco,bench_loop_latency_cycles,5
 fringe_engine_eco,bench_report_latency_cycles,4691
 fringe_engine_eco,cell_area_um2,1.17745e+06
