@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The array calibration processor carries six fringe search engines, one per baseline of the four-antenna array. All six are copies of one hard block, ``fringe_engine``, hardened flat on IHP SG13G2 with its own power grid, clock trees and scan chains, so they share one GDS, one abstract and one set of timing models. Samples come in on the west edge from the delay-model formatter, reports leave on the east edge towards the solution block, and the register ring, clocks, resets and scan sit on the north edge. The specification (*Fringe search engine*) describes the inside of the block, and *Interface and behaviour* gives the behaviour at its ports. Figures measured on a layout are given in tables, or in a sentence of their own, with the run that measured them. The runs named here measured the layout of version 1.2.1, the final layout of release-5 that signoff-19 signed off, with the current density check and the clock report on signoff-19's parasitics, except where a sentence names an older run. views-9 built its views.
+The array calibration processor carries six fringe search engines, one per baseline of the four-antenna array. All six are copies of one hard block, ``fringe_engine``, hardened flat on IHP SG13G2 with its own power grid, clock trees and scan chains, so they share one GDS, one abstract and one set of timing models. Samples come in on the west edge from the delay-model formatter, reports leave on the east edge towards the solution block, and the register ring, clocks, resets and scan sit on the north edge. The specification (*Fringe search engine*) describes the inside of the block, and *Interface and behaviour* gives the behaviour at its ports. Figures measured on a layout are given in tables, or in a sentence of their own, with the run that measured them. The runs named here measured the layout of version 1.2.2, the final layout of release-6 that signoff-22 signed off, with the current density check and the clock report on signoff-22's parasitics, except where a sentence names an older run. views-11 built its views.
 
 Abstract
 --------
@@ -88,26 +88,26 @@ The static drop was measured with the supply held at those crossings, at the typ
    * - ``VDD``
      - 0.775 mV (0.065%)
      - 35.225 mV (2.935%)
-     - signoff-19
+     - signoff-22
    * - ``VSS``
-     - 0.682 mV (0.057%)
-     - 35.318 mV (2.943%)
-     - signoff-19
+     - 0.691 mV (0.058%)
+     - 35.309 mV (2.942%)
+     - signoff-22
    * - Power of one engine, typical corner, bench workload
      - 68.8 mW
      -
-     - signoff-19
+     - signoff-22
 
 Fed over the full length of its stripes instead, the block dropped 0.94 mV on ``VDD`` and 0.70 mV on ``VSS`` (signoff-6, on the layout of version 1.0). The TopMetal1 stripes are wide and thick enough that the feed pattern hardly matters: the drop comes from the Metal1 rails between stripes. No TopMetal1 segment carries more than 0.27 mA, so each crossing takes less than 1 mA, well within one TopVia2 cut (10 mA).
 
-The block's DC current density was checked on the same currents against the technology LEF's limits, for every segment and via of both nets, the macros' supply pins included (``make check-em`` on signoff-19's currents, release-5). The worst figures are 18.5% of the limit on Metal1 (``VDD``), 2.1% on the via stacks from Metal1 to TopMetal1, 0.6% on TopMetal1, 0.2% on the Metal5 straps and 0.15% on the macros' Metal4 pins.
+The block's DC current density was checked on the same currents against the technology LEF's limits, for every segment and via of both nets, the macros' supply pins included (``make check-em`` on signoff-22's currents, release-6). The worst figures are 18.1% of the limit on Metal1 (``VDD``), 2.1% on the via stacks from Metal1 to TopMetal1, 0.6% on TopMetal1, 0.2% on the Metal5 straps and 0.14% on the macros' Metal4 pins.
 
-Six engines draw about 0.41 W at the typical corner on that workload (six times the figure of signoff-19).
+Six engines draw about 0.41 W at the typical corner on that workload (six times the figure of signoff-22).
 
 Clocks
 ------
 
-``core_clk`` (117.19 MHz, 8.533 ns) and ``ring_clk`` (25 MHz, 40 ns) are asynchronous to each other, and every crossing between them is inside the block. Each has its own tree inside the block. The insertion delay runs from the clock pin to the flops' clock pins, and was measured by the clock report on signoff-19's parasitics.
+``core_clk`` (117.19 MHz, 8.533 ns) and ``ring_clk`` (25 MHz, 40 ns) are asynchronous to each other, and every crossing between them is inside the block. Each has its own tree inside the block. The insertion delay runs from the clock pin to the flops' clock pins, and was measured by the clock report on signoff-22's parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -119,30 +119,30 @@ Clocks
      - Run
    * - ``core_clk``
      - slow (1.08 V, 125 C)
-     - 2.313 / 2.739 / 3.517
-     - 1.204
-     - signoff-19
+     - 2.290 / 2.729 / 3.389
+     - 1.099
+     - signoff-22
    * - ``ring_clk``
      - slow (1.08 V, 125 C)
-     - 0.994 / 1.177 / 1.462
+     - 0.990 / 1.177 / 1.458
      - 0.468
-     - signoff-19
+     - signoff-22
    * - ``core_clk``
      - fast (1.32 V, -40 C)
-     - 0.947 / 1.130 / 1.425
-     - 0.478
-     - signoff-19
+     - 0.939 / 1.126 / 1.396
+     - 0.458
+     - signoff-22
    * - ``ring_clk``
      - fast (1.32 V, -40 C)
-     - 0.410 / 0.499 / 0.655
-     - 0.245
-     - signoff-19
+     - 0.408 / 0.500 / 0.651
+     - 0.243
+     - signoff-22
 
-Version 1.2.1's mean ``core_clk`` insertion is 0.12 ns shorter than version 1.1's at the slow corner (2.858 ns in signoff-10), so a chip balanced to older views must be balanced again.
+Version 1.2.2's mean ``core_clk`` insertion at the slow corner is 2.729 ns, against 2.739 ns in version 1.2.1 (signoff-19) and 2.858 ns in version 1.1 (signoff-10), so a chip balanced to older views must be balanced again.
 
 The block's port budgets count from the mean arrival of the clock at its flops, not from the clock pin. The chip must therefore balance the clock at each engine's pin plus the engine's mean insertion against the clock at the neighbours' registers: the formatter for ``station_*``, the solution block for ``result_*``, and the adjacent engines and the ring controller for ``ring_*``. The Liberty views carry the insertion delay in their clock arcs, so the chip's timing with those views sees it without further setup.
 
-The clock report does not cover the typical corner, where sign-off counted the budgets from a mean arrival of 1.703 ns on ``core_clk`` and 0.742 ns on ``ring_clk`` (signoff-19). At the slow corner the port registers lie at most 0.421 ns (``core_clk``) and 0.215 ns (``ring_clk``) from the mean (signoff-19).
+The clock report does not cover the typical corner, where sign-off counted the budgets from a mean arrival of 1.697 ns on ``core_clk`` and 0.742 ns on ``ring_clk`` (signoff-22). At the slow corner the port registers lie at most 0.308 ns (``core_clk``) and 0.211 ns (``ring_clk``) from the mean (signoff-22).
 
 Port budgets
 ------------
@@ -201,11 +201,11 @@ Each hop is an ordinary ``ring_clk`` path from one engine's ``ring_out`` registe
 
 A broadcast packet is acted on by every engine, and a broadcast restart must start the new plane at the same strobe in all six (*Interface and behaviour*, Restart). The first engine to receive it holds it until its core sees the next strobe, and forwards a harmless broadcast read in its place meanwhile. It then sends the packet with the aligned bit set and requests its own restart, and every later engine forwards the aligned packet at once and requests its restart. The sixth engine has the check byte nine ``ring_clk`` cycles (360 ns) after the first sends the header, well inside the 4.37 us between strobes, so all six restart at the following boundary strobe. This works only if the six engines receive ``station_strobe`` in the same ``core_clk`` cycle, so the chip must deliver the strobes aligned. Note that the ring carries no other traffic while the first engine holds a restart, so a broadcast restart sent while the station strobes are stopped blocks the ring until that engine's ring is reset.
 
-The first engine learns of strobes through a clock crossing, so the strobe that releases a held restart is not always the first one after the check byte. A check byte that reaches the first engine between 48.533 ns and 57.066 ns before the ``core_clk`` edge that samples a strobe can be released by that strobe or by the next one (*Interface and behaviour*, Restart). In the second case all six engines still restart together, but one period (4.37 us) later. The ring controller cannot see the strobe phase, so its software must accept a broadcast restart that takes effect one strobe late, and must not infer the restart strobe from the time at which it sent the packet. The window counts from the clock edges at the block's registers. At the clock pins both edges lie closer to the strobe edge by the difference of the mean insertion delays, 1.56 ns at the slow corner and 0.63 ns at the fast one (signoff-19). The synchroniser's first flop and the strobe register can also be clocked up to the core skew apart (Clocks), so each edge can move outward by that much. The ring controller must send broadcast restarts with the aligned bit 0, and the station must give no strobe off the boundary while a broadcast restart is held, since either can restart the six engines one period apart.
+The first engine learns of strobes through a clock crossing, so the strobe that releases a held restart is not always the first one after the check byte. A check byte that reaches the first engine between 48.533 ns and 57.066 ns before the ``core_clk`` edge that samples a strobe can be released by that strobe or by the next one (*Interface and behaviour*, Restart). In the second case all six engines still restart together, but one period (4.37 us) later. The ring controller cannot see the strobe phase, so its software must accept a broadcast restart that takes effect one strobe late, and must not infer the restart strobe from the time at which it sent the packet. The window counts from the clock edges at the block's registers. At the clock pins both edges lie closer to the strobe edge by the difference of the mean insertion delays, 1.55 ns at the slow corner and 0.63 ns at the fast one (signoff-22). The synchroniser's first flop and the strobe register can also be clocked up to the core skew apart (Clocks), so each edge can move outward by that much. The ring controller must send broadcast restarts with the aligned bit 0, and the station must give no strobe off the boundary while a broadcast restart is held, since either can restart the six engines one period apart.
 
 Register 0x18 gives the number of reports dropped since the last core reset, saturating at 255 (*Interface and behaviour*, Registers and Dropped report count). It comes from the status snapshot like 0x10 to 0x14, so a read can lag the count by the snapshot's age (*Interface and behaviour*, Registers), and only a core reset clears it. Software that polls it while ``result_ready`` is held low learns of drops that no report carries, since beat 0's drop count leaves only with the next report.
 
-Version 1.2.1 is a new layout of the whole block (release-5). Its pins, their order and the outline are those of version 1.2, but every cell was placed again, so a chip timed with version 1.2's views must take version 1.2.1's (views-9). *Interface and behaviour*, Settings transfer, gives the sets that the core can take when the ring is reset during a transfer.
+Version 1.2.2 is a new layout of version 1.2.1's design (release-6), made by a flow that reaches one layout from one commit. Its pins, their order and the outline are those of version 1.2.1, but the routing and the ECO's repairs are new, so a chip timed with version 1.2.1's views must take version 1.2.2's (views-11). *Interface and behaviour*, Settings transfer, gives the sets that the core can take when the ring is reset during a transfer.
 
 Scan
 ----
@@ -224,12 +224,12 @@ Every flop is a mux-D scan flop, and every scan pin has a buffer of its own at t
      - ``core_clk``
      - 917 or 918 (7,342 in all)
      - 45.9 us
-     - release-5
+     - release-6
    * - ``scan_ring_in`` to ``scan_ring_out``
      - ``ring_clk``
      - 346
      - 17.3 us
-     - release-5
+     - release-6
 
 The chain list ``3_scan_chains.txt`` of the flow's results gives the order of each chain, which the own check ``scan-shift-final`` shifts through on the final netlist.
 
@@ -268,7 +268,7 @@ Resets and modes
 Antennas and keep-outs
 ----------------------
 
-The block's own nets pass the antenna check up to its pins (0 nets over the ratio in signoff-19). The chip's wire to a pin is the chip's to check. The LEF abstract carries ``ANTENNAGATEAREA`` on each input pin (the gate area that the pin reaches inside the block) and ``ANTENNADIFFAREA`` on each output pin (the driver's diffusion), which the chip's router and antenna check use for the wires they add. A long chip wire to an input may need a diode on the chip's side.
+The block's own nets pass the antenna check up to its pins (0 nets over the ratio in signoff-22). The chip's wire to a pin is the chip's to check. The LEF abstract carries ``ANTENNAGATEAREA`` on each input pin (the gate area that the pin reaches inside the block) and ``ANTENNADIFFAREA`` on each output pin (the driver's diffusion), which the chip's router and antenna check use for the wires they add. A long chip wire to an input may need a diode on the chip's side.
 
 The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid. The abstract obstructs Metal1 to TopMetal1 over the whole block, except the pins, so the chip may cross the block only on TopMetal2, which is left to the chip for its straps and wide routes. The chip places no cells inside the outline, and must leave room outside each pin edge to reach the pins on Metal2 (north) and Metal3 (east and west).
 
@@ -328,7 +328,7 @@ The setup arcs of ``core_rst_n`` and ``ring_rst_n`` carry the block's bound on i
 
 ``make views`` fails unless every model agrees with the flat netlist and its SPEF. For each mode and corner it runs one sta session on the flat netlist and one on the model held in a one-cell top, both with the mode's stand-alone SDC. The port delays count from the clock edge at the block's clock pin, because the one-cell top has no register to refer to, and the derates are left out on both sides. Every signal port is compared on both edges, inputs on the setup and hold slack of their paths into registers and outputs on their late and early slack. A model may be at most 10 ps optimistic (its slack above the flat slack) and at most 50 ps pessimistic, unless ``flow/views/pessimism.toml`` gives a reason for that port. A port that is timed on one side only is a miss as well. The table and the full list are written to ``build/views/work/compare``.
 
-The comparison of views-9 on the final layout of release-5 (its ``6_final.odb``) found no miss in 2,976 checks:
+The comparison of views-11 on the final layout of release-6 (its ``6_final.odb``) found no miss in 2,976 checks:
 
 .. list-table::
    :header-rows: 1
@@ -351,8 +351,8 @@ The comparison of views-9 on the final layout of release-5 (its ``6_final.odb``)
      - typical
      - 122
      - 482
-     - 3.3 ps
-     - 3.3 ps
+     - 3.2 ps
+     - 3.2 ps
      - 0
    * - Functional
      - fast
@@ -372,8 +372,8 @@ The comparison of views-9 on the final layout of release-5 (its ``6_final.odb``)
      - typical
      - 122
      - 484
-     - 3.3 ps
-     - 3.3 ps
+     - 3.2 ps
+     - 3.2 ps
      - 0
    * - Scan shift
      - fast
@@ -383,4 +383,4 @@ The comparison of views-9 on the final layout of release-5 (its ``6_final.odb``)
      - 3.2 ps
      - 0
 
-The input arcs agree with the flat block within 0.1 ps. The few picoseconds that remain are in the clock-to-output arcs of the result stream and ``ring_out``, where the model's delay is slightly shorter than the flat path's. Of the 124 signal ports, ``scan_enable`` and ``test_mode`` have no path on either side. The clock pins are not compared on their own, since their insertion is inside every arc. The bounds from ``core_rst_n`` and ``ring_rst_n`` that end at a pin no clock captures have no Liberty arc and are not compared either. These are the reset bypass gates, where ``test_mode`` stops the path in the functional mode, and two antenna diodes on the ``core_rst_n`` tree in the shift mode.
+On release-5's layout (views-9) the input arcs agreed with the flat block within 0.1 ps, and the few picoseconds that remained were in the clock-to-output arcs of the result stream and ``ring_out``, where the model's delay is slightly shorter than the flat path's; views-11's list was not read port by port. Of the 124 signal ports, ``scan_enable`` and ``test_mode`` have no path on either side. The clock pins are not compared on their own, since their insertion is inside every arc. The bounds from ``core_rst_n`` and ``ring_rst_n`` that end at a pin no clock captures have no Liberty arc and are not compared either. These are the reset bypass gates, where ``test_mode`` stops the path in the functional mode, and two antenna diodes on the ``core_rst_n`` tree in the shift mode.

@@ -251,7 +251,7 @@ Scan enable timing
 
 Both sign-off modes hold ``scan_enable`` and ``test_mode`` by case analysis, so their own paths are timed by a script of our own. ``scripts/scan_enable_timing.tcl`` reads the final database and sign-off's extracted parasitics of one corner and applies the shift constraints (both clocks at 50 ns, the port budgets, resets and crossings, and ``scan_controls.sdc``) without the case values. ``scan_enable`` then has a budget on each clock, and only the paths into registers of the clock that a budget names are timed. The script finds every ``SCE`` pin of the scan flops and clock gates, reads each pin's clock from the cell, and reports setup and hold per clock and kind of cell. A pin with no timed path from its own clock's budget, or one reached only from the other clock's, fails, and so does a negative slack, a cell with an ``SCE`` pin of an unknown kind, or missing parasitics. A second section does the same for ``test_mode`` into the reset bypass: recovery and removal at the ``RESET_B`` pins behind it and setup and hold at the ``D`` pins of the flops that take a synchronised reset as data. Every other ``RESET_B`` pin must belong to a reset synchroniser or be tied high, and antenna diodes on those nets are counted and left out. ``make scan-enable-timing`` runs it at the slow and fast corners, and ``make signoff`` runs it after the sign-off command.
 
-On release-5's final layout it found 7,342 scan flops and 13 clock gates on ``core_clk`` and 346 scan flops on ``ring_clk``, every ``SCE`` pin timed from its own clock's budget. The worst setup slack was 25.144 ns (slow, ``u_ring.ring_out[0]``), and the worst hold slack 0.202 ns on ``core_clk`` and 0.306 ns on ``ring_clk`` (fast). For ``test_mode`` it timed 7,273 ``RESET_B`` and 67 ``D`` pins on ``core_clk`` and 231 and 113 on ``ring_clk``, with removal and hold at least 0.381 ns (fast), and left out the 4 reset synchroniser stages, the 180 ``RESET_B`` pins tied high and 5 antenna diodes.
+On release-6's final layout it found 7,342 scan flops and 13 clock gates on ``core_clk`` and 346 scan flops on ``ring_clk``, every ``SCE`` pin timed from its own clock's budget. The worst setup slack was 25.131 ns (slow, ``u_bank[1].u_bank.u_fft.w_negated_im[3]``), and the worst hold slack 0.202 ns on ``core_clk`` and 0.301 ns on ``ring_clk`` (fast). For ``test_mode`` it timed 7,273 ``RESET_B`` and 67 ``D`` pins on ``core_clk`` and 231 and 113 on ``ring_clk``, with removal and hold at least 0.387 ns (fast), and left out the 4 reset synchroniser stages and the 180 ``RESET_B`` pins tied high; that layout has no antenna diode on those nets, where release-5's had 5.
 
 ``tests/test_scan_enable_timing.sh`` (``make scan-enable-timing-test``) runs it with the project's constraints and with a copy in which ``ports.sdc`` lacks the two ``ring_clk`` budgets. The copy fails with the 346 ``ring_clk`` ``SCE`` pins, and 344 ``RESET_B`` and ``D`` pins behind the ring's bypass, without a timed path, and the project's constraints pass. CI runs the test on the placed database with ``ESTIMATE=1``, which estimates the parasitics from placement, marks every line and always exits with a failure, so that it is never taken for a pass. With ``SHIFT_PERIOD=2`` setup failed (-4.463 ns on ``ring_clk`` on the placed database), and a missing database or parasitics file stops it with an error.
 

@@ -416,6 +416,16 @@ Each row is one run that decided something. Figures come from the run's own repo
      - 0
      - 4.19 mm2 die
      - ``release-5.rst``
+   * - views-11
+     - c960489
+     - functional and shift-mode views of release-6, every port compared at three corners, no miss, within 3.4 ps
+     - +0.306
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 4.19 mm2 die
+     - ``release-6.rst``
    * - views-8, views-9
      - ffcc531, 659803e
      - functional and shift-mode views of release-5 before and after the macro clock stage, every port compared at three corners
@@ -426,12 +436,12 @@ Each row is one run that decided something. Figures come from the run's own repo
      - 0
      - 4.19 mm2 die
      - ``release-5.rst``
-   * - release-6, signoff-20
-     - 7375f47 to 2551e22
-     - the renumber stage and the ECO's hold window; the first complete layout (c3) failed sign-off on 219 nets above Metal5, and the corrected stage's layout had not reached sign-off
-     - +0.432
+   * - release-6, signoff-20 to signoff-22
+     - 7375f47 to c960489
+     - version 1.2.2: the renumber stage and the ECO's hold window; signoff-20 on a first layout failed (219 nets above Metal5), signoff-22 on the final layout ended SIGNOFF PASS with the release bars
+     - +0.306
      - 0
-     - +0.051
+     - +0.050
      - 0
      - 0
      - 4.19 mm2 die
@@ -449,4 +459,4 @@ Status
 - release-4 rebuilt version 1.1 on a new machine and reached a second layout (detailed routing onwards). Version 1.1.1 (views, restart window, the flow's drop report) was released on it: signoff-12 ended SIGNOFF PASS.
 - eco-1 made version 1.2 (ring register 0x18) as a functional ECO on release-4's routed database: 85 cells added, none of version 1.1's moved or removed, 689 fillers gave way, 213 nets rerouted. signoff-16 on it ended SIGNOFF PASS with the release bars (``eco-1.rst``), and signoff-13 signed version 1.1.1's layout off again at the same commit.
 - release-5 is the release run of version 1.2.1, a new layout from a clean build folder (the held settings set kept out of the ring reset, ``scan_enable`` and ``test_mode`` timed against both clocks, register 0x18 in the RTL). A macro clock stage was added after its clock report failed at the fast corner. A clean rebuild in a second folder gave the same GDS. signoff-19 on its final layout ended SIGNOFF PASS with the release bars.
-- release-6 follows a clean build of version 1.2.1's flow elsewhere that ended at the other layout of its placement and missed hold by 5.8 ps at sign-off. Its two placements on this machine differ only in the order of the database's free slots; the renumber stage reads the placed database again from DEF, and both give one database. The ECO now mends every endpoint within 20 ps of hold on the extracted wires. signoff-20 on the first complete layout failed, since the stage's first version lost the routing layer range.
+- release-6 follows a clean build of version 1.2.1's flow elsewhere that ended at the other layout of its placement and missed hold by 5.8 ps at sign-off. Its two placements on this machine differ only in the order of the database's free slots; the renumber stage reads the placed database again from DEF, and both give one database. The ECO now mends every endpoint within 20 ps of hold on the extracted wires. signoff-20 on the first complete layout failed, since the stage's first version lost the routing layer range. On the corrected stage's layout the macro clock stage's moves left a hold miss that its new mending round closed, and signoff-22 ended SIGNOFF PASS with the release bars (version 1.2.2).

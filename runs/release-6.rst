@@ -1,7 +1,7 @@
 release-6: version 1.2.2
 ========================
 
-Version 1.2.2 is to be version 1.2.1's RTL, constraints and outline on a new layout, made by a flow that reaches one layout from one commit. Its layout has not been signed off yet (below). A clean build of commit 5492ed7 on another machine ended at a layout on which sign-off read a hold miss at the fast corner, in both modes:
+Version 1.2.2 is version 1.2.1's RTL, constraints and outline on a new layout, made by a flow that reaches one layout from one commit. A clean build of commit 5492ed7 on another machine ended at a layout on which sign-off read a hold miss at the fast corner, in both modes:
 
 ::
 
@@ -163,10 +163,71 @@ The macro clock stage then moved the clock buffers of bank 0's plane 0 macro and
 
 The moves put a hold miss on a macro that did not move, and the macro clock stage of version 1.2.1 would have passed it on without timing it. One mending round with its antenna repair closed it.
 
+The final layout of version 1.2.2:
+
+::
+
+   6_final.gds  190f87c51d0e3aab974d6646e734f67a7a31c028d156b39508a6dc8410ec28f2
+   6_final.odb  4db1549a54b075b70523c56df1fade5fa641e146219c7c649bdf877a361079a9
+   3_place.odb  f81d13e5f68f6ab3dfa3b5b2951aa62469d8edafbb1828421ec8a7f27b2bd9a1
+
+Sign-off
+--------
+
+signoff-21, ``signoff run signoff/fringe_engine.toml --record --only bench,size,placement,routing,slack,exceptions,constrained,power,parasitics,corners,clocks -j 6`` on c4's final layout, wrote the 15 figures of the configuration's row in ``runs/signoff.csv`` (SIGNOFF PARTIAL, 11 groups passed; commit c960489). signoff-22, ``signoff run signoff/fringe_engine.toml --release -j 6`` on the same layout with the flow inputs of commit be44846 and that record, 1,600 s:
+
+::
+
+   SIGNOFF PASS fringe_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-22 (version 1.2.2)
+     - signoff-19 (version 1.2.1)
+   * - Setup, slow corner
+     - +0.306 ns
+     - +0.420 ns
+   * - Hold, fast corner
+     - +0.050 ns
+     - +0.050 ns
+   * - Timed endpoints (under an exception)
+     - 46,816 (16,020)
+     - 46,821 (16,030)
+   * - Cell area
+     - 1,169,890 um2
+     - 1,169,502 um2
+   * - Wire
+     - 3.198 m
+     - 3.199 m
+   * - Power, typical, workload
+     - 68.77 mW
+     - 68.79 mW
+   * - Static drop at the chip's feeds, ``VDD`` / ``VSS``
+     - 0.775 / 0.691 mV
+     - 0.775 / 0.682 mV
+   * - Worst clock-pin slew
+     - 124 ps
+     - 143 ps
+
+DRC ran without the kit's extra rules, which ``--release`` skips above 10,000 cells, and did not check density.
+
+Own checks
+----------
+
+On the final layout and signoff-22's results:
+
+- ``make scan-shift-final``: ``SCAN SHIFT PASS: 9 chains, longest 918, 1936 shift cycles``.
+- ``make reset-xcheck``, ``make reset-crossings``, ``make check-floorplan`` (core chains of 917 and 918 flops, ring chain of 346) and ``make check-bank-registers``: pass.
+- ``make clock-report``: core insertion 2.290 to 3.389 ns (skew 1.099 ns) slow and 0.939 to 1.396 ns (0.458 ns) fast, ring 0.990 to 1.458 ns slow; every macro's clock pins lead their earliest read register, by 0.134 to 0.512 ns slow and 0.024 to 0.195 ns fast.
+- ``make check-em``: 909,335 segments and vias, worst 0.1811 of the limit (Metal1 of ``VDD``).
+- ``make scan-enable-timing``: every ``SCE`` pin timed against its own clock, setup at least 25.131 ns (slow), hold at least 0.202 ns on ``core_clk`` and 0.301 ns on ``ring_clk`` (fast); ``test_mode`` removal and hold at least 0.387 ns (fast). No antenna diode on the bypass nets this time.
+- ``make views`` (views-11): every signal port edge of the functional and shift-mode views within 3.4 ps of the flat block at three corners, 2,976 checks, no miss.
+
 What was not done
 -----------------
 
 - The second placement's course was not followed to GDS with the old flow, since its ECO stage stopped in OpenSTA, so the miss above was not reproduced at sign-off here.
-- c4's layout had not been through sign-off at this commit (GDS ``190f87c51d0e3aab974d6646e734f67a7a31c028d156b39508a6dc8410ec28f2``), so version 1.2.2 is not signed off, and version 1.2.1 (release-5) stays the signed-off release.
 - The renumbered flow was run on one machine. Earlier releases' rebuilds from one placement database repeated byte for byte (rebuild-1, release-5), which is the ground for expecting one layout from one commit elsewhere; a build on a second machine was not made.
 - The kit's extra DRC rules were not run on any layout of this record.
