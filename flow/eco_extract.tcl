@@ -4,11 +4,8 @@
 # never runs in the session that routes again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_ODB) 5_1_grt.sdc
-
-set ::clock_tree_built 1
-source $::env(FRINGE_FLOW_SDC)
-set_propagated_clock [all_clocks]
+source [file join $::env(FRINGE_ROOT) flow flow_constraints.tcl]
+::load_constrained $::env(ECO_ODB)
 
 # The kit's rules are nominal. Sign-off takes 1.12 and 0.88 times their
 # capacitance for the slow and fast corners, and so does the repair.

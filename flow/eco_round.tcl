@@ -4,12 +4,10 @@
 # incremental global route, whose usage no longer matches the wires.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_INPUT) 5_1_grt.sdc
+source [file join $::env(FRINGE_ROOT) flow flow_constraints.tcl]
+::load_constrained $::env(ECO_INPUT)
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-source $::env(FRINGE_FLOW_SDC)
-set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(ECO_SPEF).max
 read_spef -corner fast $::env(ECO_SPEF).min
 # The constraints are written before the round's own limits below are set

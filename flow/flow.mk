@@ -28,9 +28,9 @@ FLOORPLAN_SCRIPTS := $(addprefix $(FRINGE_ROOT)/flow/,stages/floorplan.mk geomet
   rows.tcl pdn.tcl scan_replace.tcl)
 PLACE_SCRIPTS := $(addprefix $(FRINGE_ROOT)/flow/,stages/place.mk scan_stitch.tcl place_connect.tcl)
 RENUMBER_SCRIPTS := $(addprefix $(FRINGE_ROOT)/flow/,renumber.tcl renumber_read.tcl block_summary.tcl)
-CTS_SCRIPTS := $(addprefix $(FRINGE_ROOT)/flow/,stages/cts.mk post_cts.tcl clock_arrival.tcl gate_clocks.tcl macro_clocks.tcl \
+CTS_SCRIPTS := $(addprefix $(FRINGE_ROOT)/flow/,stages/cts.mk post_cts.tcl flow_constraints.tcl clock_arrival.tcl gate_clocks.tcl macro_clocks.tcl \
   clock_leaves.tcl) $(SDC_FILES)
-ECO_SCRIPTS := $(addprefix $(FRINGE_ROOT)/flow/,eco_procs.tcl eco_extract.tcl eco_round.tcl eco_fixes.tcl eco_antenna.tcl)
+ECO_SCRIPTS := $(addprefix $(FRINGE_ROOT)/flow/,eco_procs.tcl flow_constraints.tcl eco_extract.tcl eco_round.tcl eco_fixes.tcl eco_antenna.tcl)
 GRT_SCRIPTS := $(addprefix $(FRINGE_ROOT)/flow/,stages/route.mk global_route.tcl antennas.tcl)
 ROUTE_SCRIPTS := $(addprefix $(FRINGE_ROOT)/flow/,stages/route.mk)
 FLOW_VALUES := LAGS=$(LAGS) $(if $(CORE_WIDTH),CORE_WIDTH=$(CORE_WIDTH)) $(if $(CORE_HEIGHT),CORE_HEIGHT=$(CORE_HEIGHT))

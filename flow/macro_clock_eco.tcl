@@ -10,13 +10,11 @@
 # result.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_final.odb 5_1_grt.sdc
+source [file join $::env(FRINGE_ROOT) flow flow_constraints.tcl]
+::load_constrained 5_4_eco_final.odb
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 
-set ::clock_tree_built 1
-source $::env(FRINGE_FLOW_SDC)
-set_propagated_clock [all_clocks]
 read_spef -corner slow $results/5_4_eco_final.spef.max
 read_spef -corner fast $results/5_4_eco_final.spef.min
 orfs_write_sdc $results/5_5_clock.sdc
