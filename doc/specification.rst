@@ -273,7 +273,7 @@ Global placement's timing-driven repair inserts buffers and removes those of its
 Clock tree and scan
 -------------------
 
-The clock tree holds the Liberty fanout limit of 8, with leaf clusters of at most eight sinks within 60 um and trunk buffers every 100 um. From version 1.1 the tree builder is given its buffers by level: ``sg13g2_buf_4`` at the leaves, ``sg13g2_buf_8`` on the trunk and ``sg13g2_buf_16`` at the root and for its balancing buffers. Version 1.0 gave it no list, and it took ``sg13g2_buf_16`` throughout, whose own internal power was two thirds of the tree's 27.6 mW (power-1, power-2). The tree builder gives the sixteen macro clock pins a tree of their own and balances it coarsely, which left them up to 0.5 ns later than the registers that capture their read data. After the tree is built, each macro's two clock pins are therefore put on a buffer of their own (``sg13g2_buf_8`` at the pins), whose input is moved up the register tree from the leaf buffer of the macro's earliest read register until the pins lead every read register by 40 ps at both corners on the placement estimate, eight levels at most. The buffer keeps the long wire to the macro off the tree net. With four levels at most (run cts-6), bank 0's plane 0 macro stopped 35 ps after its earliest read register at the fast corner, and its plane 1 macro, 14 ps ahead on the estimate, was 18 ps late once routed. In release-1 the pins climbed three to eight levels and led their read registers by 0.07 to 0.33 ns at the slow corner and 0.05 to 0.07 ns at the fast one on the placement estimate. Routing can still take that lead away, so after the ECO stage a stage of its own (``flow/clock.tcl`` with ``flow/macro_clock_eco.tcl``) measures each macro's lead on the extracted database and moves the buffer's input one more level up where the lead is below 20 ps at either corner, then routes only the two nets whose pins changed, extracts the result and runs the ECO's timing rounds on it while it misses (below). In release-5 it moved the buffer of bank 0's plane 0 macro, which led by 9 ps at the slow corner and trailed by 7 ps at the fast one. The tree builder also leaves a few flops, mostly lone registers at the macro pins and the ring outputs, directly on trunk nets 300 to 700 um across, where their clock pins saw up to 0.28 ns of slew at the typical corner against the 0.15 ns limit (signoff-3), so each of them gets a leaf buffer of its own (29 in cts-6). The tree builder also balances the branch behind each clock gate apart from the trunk, and the drain clocks of the banks, the peak search's drain clock and the result slots' clocks arrived 0.12 to 0.29 ns before the trunk at the slow corner. Buffers therefore go in ahead of each gate's clock input until the mean arrival of its flops is within half a buffer of the trunk's mean, one to three buffers a gate (run cts-4). The port budgets count from the registers' mean clock arrival, so the constraints are read again once the tree exists, and timing is then repaired.
+The clock tree holds the Liberty fanout limit of 8, with leaf clusters of at most eight sinks within 60 um and trunk buffers every 100 um. From version 1.1 the tree builder is given its buffers by level: ``sg13g2_buf_4`` at the leaves, ``sg13g2_buf_8`` on the trunk and ``sg13g2_buf_16`` at the root and for its balancing buffers. Version 1.0 gave it no list, and it took ``sg13g2_buf_16`` throughout, whose own internal power was two thirds of the tree's 27.6 mW (power-1, power-2). The tree builder gives the sixteen macro clock pins a tree of their own and balances it coarsely, which left them up to 0.5 ns later than the registers that capture their read data. After the tree is built, each macro's two clock pins are therefore put on a buffer of their own (``sg13g2_buf_8`` at the pins), whose input is moved up the register tree from the leaf buffer of the macro's earliest read register until the pins lead every read register by 40 ps at both corners on the placement estimate, eight levels at most. The buffer keeps the long wire to the macro off the tree net. With four levels at most (run cts-6), bank 0's plane 0 macro stopped 35 ps after its earliest read register at the fast corner, and its plane 1 macro, 14 ps ahead on the estimate, was 18 ps late once routed. In release-1 the pins climbed three to eight levels and led their read registers by 0.07 to 0.33 ns at the slow corner and 0.05 to 0.07 ns at the fast one on the placement estimate. Routing can still take that lead away, so after the ECO stage a stage of its own (``flow/clock.tcl`` with ``flow/macro_clock_eco.tcl``) measures each macro's lead on the extracted database and moves the buffer's input one more level up where the lead is below 20 ps at either corner, then routes only the two nets whose pins changed, extracts the result and runs the ECO's timing rounds on it while it misses (below). In release-5 it moved the buffer of bank 0's plane 0 macro, which led by 9 ps at the slow corner and trailed by 7 ps at the fast one. The tree builder also leaves a few flops, mostly lone registers at the macro pins and the ring outputs, directly on trunk nets 300 to 700 um across, where their clock pins saw up to 0.28 ns of slew at the typical corner against the 0.15 ns limit (signoff-3), so each of them gets a leaf buffer of its own (29 in cts-6). The tree builder also balances the branch behind each clock gate apart from the trunk, and the drain clocks of the banks, the peak search's drain clock and the result slots' clocks arrived 0.12 to 0.29 ns before the trunk at the slow corner. Buffers therefore go in ahead of each gate's clock input until the mean arrival of its flops is within half a buffer of the trunk's mean, one to three buffers a gate (run cts-4). The port budgets count from the register nearest the clock's mean arrival (their reference pin), so the constraints are applied again once the tree exists, and timing is then repaired.
 
 Synthesis maps every flop to the Q-only ``sg13g2_dfrbpq_1``, and every flop becomes its mux-D scan twin ``sg13g2_sdfrbpq_1`` (version 1.0 used ``sg13g2_dfrbp_1`` and ``sg13g2_sdfrbp_1``, whose second output ``Q_N`` was unconnected at 7,610 of 7,663 flops and still charged for at each change of Q, power-2). After global placement each domain's flops are ordered along a snake through 40 um strips of the core, and the core snake is cut into eight chains of 917 or 918 flops; the ring chain holds the 346 ``ring_clk`` flops (release-6). Global placement buffers the ports before the chains exist, so the stitcher puts a buffer of its own at each scan input and output pin. No chain crosses a domain, and a chain that would end on a synchroniser's first stage ends one flop earlier. The stitcher writes the chain order beside the placed database, and the scan shift simulation reads it. Chains have no lockup latches, because each stays in one domain, and hold on the shift paths is repaired at the functional period since the flow's constraints leave ``scan_enable`` free.
 
@@ -283,6 +283,8 @@ Repair on the routed database
 Global routing derates Metal2 to 0.65, Metal3 to 0.5 and Metal4 and Metal5 to 0.15, and from version 1.1 runs without the detailed router's pin access: with it, the timing repair after global routing stopped at the same point in two runs of version 1.1's netlist (DRT-9419, the incremental pin access looking for a cell that the repair's own legalisation had moved). Global routing then reaches each pin from the cell's LEF, and the detailed router computes its own pin access as before.
 
 Timing and the electrical limits are judged once more after detailed routing, on parasitics extracted with the sign-off rules and scaled as sign-off scales them, and the last misses are repaired there in rounds, each in a session of its own and each followed by routing of the nets it touched. A first round repairs slew and capacitance, timing rounds repair setup and hold until setup is met and the extracted hold slack is 20 ps or more (the hold window), a closing round repairs slew and capacitance once more, and a last timing round follows where that left a miss or a hold slack within the window. Diodes then go on the nets that break the antenna rule, the result is extracted again, and timing rounds, each with its own antenna repair, follow while it misses or lies within the window, three at most.
+
+Each of these sessions, and the macro clock stage's, measures the reference pins of the port budgets on its own database, so each applies the flow's constraints itself (``flow/flow_constraints.tcl``): it loads the database with an SDC that holds no constraints and applies the flow's once. An SDC written after the tree holds every budget with its reference pin, and the flow's constraints set the ``core_clk`` budget of ``scan_enable`` and ``test_mode`` without ``-add_delay``, which deletes the ports' ``ring_clk`` budget. OpenSTA, as built into the flow's OpenROAD, keeps a deleted input delay in its index by reference pin, and its arrival search then reads the delay from freed memory, so applying the constraints over such an SDC stopped sessions at random. The clock tree stage, which ORFS loads with the placement's SDC, applies them over that SDC, which is written before the tree and has no reference pin, and stops if it has one. ``tests/test_flow_constraints.sh`` shows the freed read under valgrind and the flow's way without it (test document).
 
 - The resizer's buffering stops on the routed database (RSZ-0074), so setup is repaired by sizing and pin swaps. A register that still misses setup by 0.3 ns at most, and has 0.5 ns of setup slack on its own launch paths and 0.4 ns of hold slack at its inputs, gets a chain of three ``sg13g2_buf_1`` at its clock pin first, which delays its capture clock by about 0.23 ns at the slow corner. In release-1 this took three registers of bank 3's FFT and write data from -0.30 ns to met, and in release-2 five, over three rounds.
 - The resizer judges the wires that it changes by wire-load models on the routed database, and left weak drivers on wires of 300 um and more over the slew limit. Each net over 85% of the slew or capacitance limit on its extracted wire therefore gets the next larger drive of its driver's cell, or a ``sg13g2_buf_8`` beside a driver that has no larger drive.

@@ -263,3 +263,17 @@ Supply current density
 The solver splits a via array wider than its node pitch (the 4.42 um Via4 arrays on the macro pins) into groups of cuts that its current file does not show, so such a row is judged as one cut, which overstates it. Metal1 rows inside a cell's supply pin are judged at the pin's drawn width (0.26 um), not at the thin strips into which the solver slices the rail and pin.
 
 ``tests/test_em.sh`` (in CI) builds four good rows from the placed database and requires them to pass, then requires the check to fail on a copy of the LEF with the Metal1 limit divided by 1,000, on a current file with one rail segment at twice its limit, on an unparsed line, on a missing current file, on a LEF without the Via1 limit and on a segment moved off its rail.
+
+Constraints after the clock tree
+--------------------------------
+
+The sessions after the clock tree apply the flow's constraints themselves (``flow/flow_constraints.tcl``, specification, Repair on the routed database). ``tests/test_flow_constraints.sh`` (in CI, after ``make place``) tests that on the placed database, whose clocks it propagates so that the port budgets get reference pins as they do after the tree. Each session runs through ORFS's ``run`` target on one thread:
+
+1. the clock tree stage's way, over ``3_place.sdc``, writes ``stage.sdc``, which must hold the two ``ring_clk`` budgets of ``scan_enable`` with a reference pin;
+2. ``::apply_flow_constraints`` over ``stage.sdc`` must refuse it;
+3. under valgrind's memory check, the way of the sessions before ``flow/flow_constraints.tcl`` existed (``stage.sdc`` loaded and the flow's constraints sourced over it) must show an invalid read in ``enqueueRefPinInputDelays``; this is the bad input that shows that the check sees the fault;
+4. under valgrind, ``::load_constrained``, the routed sessions' way, must reach its slack report with no memory error.
+
+The two valgrind sessions run side by side and take about 15 minutes. A missing database, a missing valgrind, a session that leaves no error summary or no slack line, and a stage SDC without the two budgets are failures. On release-6's placed database (``3_place.odb`` f81d13e5...) every step gave its expected result: the earlier way read freed memory twice in ``enqueueRefPinInputDelays`` and then stopped on signal 11 under valgrind too, and ``::load_constrained`` ran with 0 errors. The slack that the sessions print is that of a placed database with its clocks propagated through the unbuilt tree and no wire parasitics, and is no timing figure of the block.
+
+The test does not show that a session stops without valgrind, since whether the freed memory has been reused by then is chance. It runs on the placed database only, not on the routed ones of the ECO stage.

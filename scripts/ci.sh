@@ -59,6 +59,7 @@ step ring6 bash tests/test_ring6.sh
 # Flow through placement, then what holds the placed design
 step flow_place make place
 step test_renumber sh tests/test_renumber.sh
+step test_flow_constraints sh tests/test_flow_constraints.sh
 step test_scan_enable_timing env ESTIMATE=1 sh tests/test_scan_enable_timing.sh build/flow/results/ihp-sg13g2/fringe_engine/base/3_place.odb
 step signoff_early make early
 step test_floorplan sh tests/test_floorplan.sh
