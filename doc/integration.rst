@@ -205,7 +205,7 @@ The first engine learns of strobes through a clock crossing, so the strobe that 
 
 Register 0x18 gives the number of reports dropped since the last core reset, saturating at 255 (*Interface and behaviour*, Registers and Dropped report count). It comes from the status snapshot like 0x10 to 0x14, so a read can lag the count by the snapshot's age (*Interface and behaviour*, Registers), and only a core reset clears it. Software that polls it while ``result_ready`` is held low learns of drops that no report carries, since beat 0's drop count leaves only with the next report.
 
-Version 1.2.2 is a new layout of version 1.2.1's design (release-6), made by a flow that reaches one layout from one commit. Its pins, their order and the outline are those of version 1.2.1, but the routing and the ECO's repairs are new, so a chip timed with version 1.2.1's views must take version 1.2.2's (views-11). *Interface and behaviour*, Settings transfer, gives the sets that the core can take when the ring is reset during a transfer.
+Version 1.2.2 is a new layout of version 1.2.1's design (release-6), made by a flow that reaches one layout from one commit. Its pins, their order and the outline are those of version 1.2.1, but the routing and the ECO's repairs are new, so a chip timed with version 1.2.1's views must take version 1.2.2's (views-11). Version 1.2.3 is the same layout, its GDS version 1.2.2's byte for byte, from a flow whose clean build reaches it (release-7), so version 1.2.2's views are its views. *Interface and behaviour*, Settings transfer, gives the sets that the core can take when the ring is reset during a transfer.
 
 Scan
 ----

@@ -446,6 +446,16 @@ Each row is one run that decided something. Figures come from the run's own repo
      - 0
      - 4.19 mm2 die
      - ``release-6.rst``
+   * - release-7, signoff-23, signoff-24
+     - a7f5582
+     - version 1.2.3: the sessions after the clock tree apply the flow's constraints once; one ``make signoff`` in a clean clone gave release-6's GDS byte for byte; signoff-23 (the whole run with ``--record``) had not ended when recorded, signoff-24 ended SIGNOFF PASS with the release bars
+     - +0.306
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 4.19 mm2 die
+     - ``release-7.rst``
 
 Status
 ------
@@ -460,3 +470,4 @@ Status
 - eco-1 made version 1.2 (ring register 0x18) as a functional ECO on release-4's routed database: 85 cells added, none of version 1.1's moved or removed, 689 fillers gave way, 213 nets rerouted. signoff-16 on it ended SIGNOFF PASS with the release bars (``eco-1.rst``), and signoff-13 signed version 1.1.1's layout off again at the same commit.
 - release-5 is the release run of version 1.2.1, a new layout from a clean build folder (the held settings set kept out of the ring reset, ``scan_enable`` and ``test_mode`` timed against both clocks, register 0x18 in the RTL). A macro clock stage was added after its clock report failed at the fast corner. A clean rebuild in a second folder gave the same GDS. signoff-19 on its final layout ended SIGNOFF PASS with the release bars.
 - release-6 follows a clean build of version 1.2.1's flow elsewhere that ended at the other layout of its placement and missed hold by 5.8 ps at sign-off. Its two placements on this machine differ only in the order of the database's free slots; the renumber stage reads the placed database again from DEF, and both give one database. The ECO now mends every endpoint within 20 ps of hold on the extracted wires. signoff-20 on the first complete layout failed, since the stage's first version lost the routing layer range. On the corrected stage's layout the macro clock stage's moves left a hold miss that its new mending round closed, and signoff-22 ended SIGNOFF PASS with the release bars (version 1.2.2).
+- release-7 follows a clean build of version 1.2.2's commit elsewhere that stopped in the ECO stage every time: its sessions applied the flow's constraints over the SDC of global routing, and OpenSTA read a deleted input delay. The sessions after the clock tree now load their database with no constraints and apply the flow's once. One ``make signoff`` in a clean clone built release-6's GDS byte for byte, and signoff-24 ended SIGNOFF PASS with the release bars (version 1.2.3).
