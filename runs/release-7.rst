@@ -80,4 +80,9 @@ These are signoff-22's figures. The own checks that read sign-off's results, run
 
 signoff-23, the sign-off command that ``make signoff`` started (``signoff run signoff/fringe_engine.toml -j 8 --record --out build/signoff/fringe_engine``, at 08:36), had passed every group but the DRC at 09:40, and the kit's extra rules were still running when this record was written. Its verdict, the record it writes and the own checks after it are not in this record.
 
+CI
+--
+
+``.ci/run`` ran whole in a clean clone of commit a853382 with ``build/`` linked to an empty folder and an empty ``HOME``, beside signoff-23: 22 steps passed, none failed, no listed miss, in 47 minutes. ``tests/test_flow_constraints.sh`` passed there on the clone's own placed database, with the results given in the test document.
+
 Version 1.2.3 is commit 6205a61, which added this record with signoff-24's verdict.
