@@ -78,7 +78,7 @@ signoff-24, ``signoff run signoff/fringe_engine.toml --release -j 5 --out build/
 
 These are signoff-22's figures. The own checks that read sign-off's results, run by hand on signoff-24's, passed with release-6's figures: the clock report (core 2.290 to 3.389 ns at the slow corner and 0.939 to 1.396 ns at the fast one; macro clock pins 0.024 to 0.195 ns ahead of their earliest read register at the fast corner), ``check-em`` (worst 18.1% of the limit, Metal1 of ``VDD``) and ``scan-enable-timing`` (setup at least 25.131 ns, hold 0.202 ns on ``core_clk`` and 0.301 ns on ``ring_clk``, ``test_mode`` removal and hold at least 0.387 ns).
 
-signoff-23, the sign-off command that ``make signoff`` started (``signoff run signoff/fringe_engine.toml -j 8 --record --out build/signoff/fringe_engine``, at 08:36), had passed every group but the DRC at 09:40, and the kit's extra rules were still running when this record was written. Its verdict, the record it writes and the own checks after it are not in this record.
+signoff-23, the sign-off command that ``make signoff`` started (``signoff run signoff/fringe_engine.toml -j 8 --record --out build/signoff/fringe_engine``, at 08:36), had passed every group but the DRC at 09:40, and one deck of the kit's extra rules was still running at 11:27, 2 hours 44 minutes after the DRC began, when this record was written. Its verdict, the record it writes and the own checks after it are not in this record.
 
 CI
 --
